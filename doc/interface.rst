@@ -73,10 +73,10 @@ high.
   until a descriptor is produced after a start.
 * With ``desc_ready`` held high, a running engine that is backlogged delivers
   one descriptor every slot (530.2 million per second at 943 ps).
-* With ``desc_ready`` low, the engine stops advancing once its descriptor FIFO
-  (eight entries behind the output register) can no longer take every
-  descriptor still in flight. The heap, the generators and the event
-  pipeline then hold. The through bus and the ring do not stall.
+* With ``desc_ready`` low, the engine stops advancing before its descriptor
+  FIFO (eight entries behind the output register) would overflow. The heap,
+  the generators and the event pipeline then hold with every descriptor in
+  flight frozen in its stage. The through bus and the ring do not stall.
 
 3. Descriptor format
 ====================
@@ -280,7 +280,7 @@ Each draw steps all three components and returns ``s1 ^ s2 ^ s3`` of the new
 state (combined Tausworthe generator, 32-bit arithmetic, ``<<`` and ``>>``
 logical):
 
-.. code-block:: none
+::
 
    s1 = ((s1 & 0xFFFFFFFE) << 12) ^ (((s1 << 13) ^ s1) >> 19)
    s2 = ((s2 & 0xFFFFFFF8) <<  4) ^ (((s2 <<  2) ^ s2) >> 25)
@@ -380,8 +380,10 @@ earliest key lies 2^33 ticks or more after the popped time of a stream in
 flight (``(key - popped) mod 2^36`` in [2^33, 2^35)). This keeps every key
 that the queue compares within 2^35 of every other, so the comparison is
 exact. Descriptors therefore leave in earliest-first order among the queued
-streams. A returning stream can depart earlier than a descriptor already
-sent, by at most its own 15-tick minimum gap from its previous departure.
+streams. A stream that returns with a key below a descriptor already sent is
+still emitted, so departure times at the port are not monotonic (streams at
+times 0 and 1000 with a 15-tick gap leave as 0, 1000, 15). Such a step back is
+always less than 2^33 ticks.
 
 7.2 Start
 ---------
