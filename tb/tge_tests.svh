@@ -1,0 +1,1111 @@
+// ============================================================================
+// tge_tests.svh : bench runs, one per +test name
+// ============================================================================
+
+// ============================================================================
+// Settings by run
+// ============================================================================
+
+// Fast ring runs keep ring_clk near its bound of four clk periods. The
+// fraction keeps the two clocks drifting against each other.
+function automatic void select_test_settings();
+  ring_period_ns = 4.1 * period_ns;
+  case (test_name)
+    "workload":           begin ring_period_ns = 10.0; watchdog_ns = 100000.0; end
+    "stalls":             begin watchdog_ns = 60000.0;  end
+    "ring_commands":      begin watchdog_ns = 60000.0;  end
+    "start_stop_access":  begin watchdog_ns = 50000.0;  end
+    "start_order_range":  begin watchdog_ns = 130000.0; end
+    "heap_stress":        begin watchdog_ns = 140000.0; end
+    "min_gap_saturated":  begin watchdog_ns = 150000.0; end
+    "event_arithmetic":   begin watchdog_ns = 130000.0; end
+    "reset_in_traffic":   begin ring_period_ns = 10.0; watchdog_ns = 90000.0; end
+    "reset_crossing":     begin watchdog_ns = 150000.0; end
+    default:              begin end
+  endcase
+endfunction
+
+task automatic run_test();
+  case (test_name)
+    "workload":           test_workload();
+    "stalls":             test_stalls();
+    "ring_commands":      test_ring_commands();
+    "start_stop_access":  test_start_stop_access();
+    "start_order_range":  test_start_order_range();
+    "heap_stress":        test_heap_stress();
+    "min_gap_saturated":  test_min_gap_saturated();
+    "event_arithmetic":   test_event_arithmetic();
+    "reset_in_traffic":   test_reset_in_traffic();
+    "reset_crossing":     test_reset_crossing();
+    default:              bench_fail($sformatf("unknown test '%s'", test_name));
+  endcase
+endtask
+
+// ============================================================================
+// Shared set-ups
+// ============================================================================
+
+// One profile of each kind that ordinary traffic uses
+task automatic load_standard_profiles();
+  load_profile(0, 0, DURATION_SHORT);
+  load_profile(0, 1, DURATION_LONG);
+  load_profile(1, 0, LENGTH_MIX);
+  load_profile(2, 0, BURST_SHORT);
+endtask
+
+task automatic configure_standard(int active);
+  for (int i = 0; i < active; i++) stream_config[i] = random_stream(48'(random_range(0, 1 << 20)), 1 << 16, 1, 2, 1, 1);
+  set_inactive_from(active);
+  load_random_seeds();
+  load_standard_profiles();
+  load_states();
+endtask
+
+// Compares the generators and the most recently popped streams with the
+// model after a stop. Burst counts show at the ports only this way.
+task automatic check_stores(int streams_to_read);
+  bit [95:0]  seed_value;
+  bit [127:0] state_value;
+  bit         done [STREAMS];
+  int         count;
+  for (int g = 0; g < TABLES; g++) read_seed(g, seed_value);
+  foreach (done[i]) done[i] = 1'b0;
+  count = 0;
+  for (int k = descriptor_stream.size() - 1; k >= 0 && count < streams_to_read; k--) begin
+    if (!done[descriptor_stream[k]]) begin
+      done[descriptor_stream[k]] = 1'b1;
+      read_state(descriptor_stream[k], state_value);
+      count++;
+    end
+  end
+endtask
+
+// ============================================================================
+// workload
+// ============================================================================
+
+task automatic test_workload();
+  real rate;
+  ready_mode = READY_HIGH;
+
+  phase("reset with both clocks running");
+  power_on(400.0);
+
+  phase("configuration");
+  load_random_seeds();
+  load_profile(0, 0, DURATION_SHORT);
+  load_profile(0, 1, DURATION_SHORT);
+  load_profile(0, 2, DURATION_LONG);
+  load_profile(0, 3, DURATION_LONG);
+  load_profile(1, 0, LENGTH_MIX);
+  load_profile(1, 1, LENGTH_JUMBO);
+  load_profile(2, 0, BURST_SHORT);
+  load_profile(2, 1, BURST_LONG);
+  for (int i = 0; i < STREAMS; i++) begin
+    stream_config[i] = random_stream(48'(random_range(0, 1 << 24)), 1 << 20, 2, 4, 2, 2);
+    stream_config[i][101:99] = 3'(random_range(2, 3));
+  end
+  load_states();
+
+  phase("sustained traffic");
+  start_engine();
+  while (descriptors == 0) @(posedge clk);
+  window_length = 20000;
+  window_start  = clk_cycle + 1000;
+  while (clk_cycle < window_start + window_length + 4) @(posedge clk);
+  rate = real'(window_count) / (real'(window_length) * period_ns) * 1000.0;
+  $display("measured %0d descriptors in %0d cycles", window_count, window_length);
+  $display("FIGURE mdesc_per_s %.1f", rate);
+
+  stop_engine();
+  check_stores(4);
+endtask
+
+// ============================================================================
+// stalls
+// ============================================================================
+
+task automatic stall_phase(ready_mode_e mode, int cycles, int percent = 50);
+  ready_mode    = mode;
+  ready_percent = percent;
+  repeat (cycles) @(posedge clk);
+endtask
+
+task automatic stall_pattern(bit [7:0] pattern, int length, int cycles);
+  ready_pattern        = pattern;
+  ready_pattern_length = length;
+  stall_phase(READY_PATTERN, cycles);
+endtask
+
+task automatic test_stalls();
+  bit [31:0] status;
+  power_on();
+  configure_standard(STREAMS);
+  ready_mode = READY_RANDOM;
+  start_engine();
+
+  phase("random desc_ready and single-cycle pulses");
+  stall_phase(READY_RANDOM, 2500, 50);
+  stall_phase(READY_PULSE_HIGH, 2500);
+  stall_phase(READY_PULSE_LOW, 2500);
+
+  phase("ready 1, 1, 0 and 0, 1, 1");
+  stall_pattern(8'b011, 3, 1500);
+  stall_pattern(8'b110, 3, 1500);
+  stall_pattern(8'b01, 2, 1000);
+
+  phase("long stalls with ring traffic while held");
+  for (int k = 0; k < 3; k++) begin
+    ready_mode = READY_LOW;
+    repeat (300) @(posedge clk);
+    read_status(status);
+    if (!status[STATUS_RUNNING]) bench_fail("engine not running during a stall");
+    stall_phase(READY_HIGH, 200);
+  end
+
+  phase("sparse and dense desc_ready");
+  stall_phase(READY_RANDOM, 2500, 20);
+  stall_phase(READY_RANDOM, 1500, 90);
+
+  phase("stop while stalling");
+  ready_mode    = READY_RANDOM;
+  ready_percent = 30;
+  stop_engine();
+  check_stores(8);
+
+  phase("resume, stop and reload with desc_ready low");
+  ready_mode = READY_LOW;
+  start_engine();
+  repeat (200) @(posedge clk);
+  stall_phase(READY_PULSE_HIGH, 600);
+  ready_mode = READY_LOW;
+  repeat (100) @(posedge clk);
+  write_control(1'b0);
+  repeat (100) @(posedge clk);
+  ready_mode = READY_RANDOM;
+  wait_stopped();
+  for (int k = 0; k < 8; k++) begin
+    int         i;
+    bit [127:0] word;
+    i = int'(random_range(0, STREAMS - 1));
+    word = model.state[i];
+    word[47:0] = model.state[int'(random_range(0, STREAMS - 1))][47:0] + 48'(random_range(0, 1 << 12));
+    write_state(i, word);
+  end
+  ready_mode = READY_LOW;
+  start_engine();
+  repeat (300) @(posedge clk);
+  stall_phase(READY_PATTERN, 800);
+  stall_phase(READY_RANDOM, 1500, 50);
+  stop_engine();
+  check_stores(8);
+endtask
+
+// ============================================================================
+// ring_commands
+// ============================================================================
+
+task automatic test_ring_commands();
+  bit [31:0]  tag;
+  bit [31:0]  data [4];
+  bit [31:0]  status;
+  bit [63:0]  entry;
+  bit [127:0] word;
+  bit [95:0]  seed_value;
+  bit [31:0]  packet [$];
+  bit         valid [$];
+  bit [31:0]  words [$];
+  int         entries [6];
+
+  power_on();
+
+  phase("status and seeds after rst_n");
+  read_status(status);
+  if (status !== 32'h0000_000C) bench_fail($sformatf("status after rst_n is %h", status));
+  for (int g = 0; g < TABLES; g++) begin
+    read_seed(g, seed_value);
+    if (seed_value !== {32'h9ABC + 32'h1111 * g, 32'h5678 + 32'h1111 * g, 32'h1234 + 32'h1111 * g}) bench_fail("default seed");
+  end
+
+  phase("NOP and unused codes leave the read-back register alone");
+  read_status(status);
+  host_command(CMD_NOP, 16'(random_word()), {random_word(), random_word()});
+  for (int code = 10; code < 16; code++) begin
+    packet.delete();
+    repeat (int'(random_range(0, 5))) packet.push_back(random_word());
+    host_command(4'(code), 16'(random_word()), packet);
+  end
+  host_readback(tag, data);
+  if (tag[31] !== 1'b1 || tag[27:24] !== CMD_STATUS_READ) bench_fail("read-back lost after NOP and unused codes");
+
+  phase("stores for a short run later on");
+  configure_standard(12);
+
+  phase("seeds written and read");
+  for (int g = 0; g < TABLES; g++) begin
+    write_seed(g, random_word() | 2, random_word() | 8, random_word() | 16);
+    read_seed(g, seed_value);
+  end
+  write_seed(3, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+  for (int g = 0; g < TABLES; g++) read_seed(g, seed_value);
+  host_command(CMD_SEED_READ, 16'd3);
+  host_readback(tag, data);
+
+  phase("table entries overwritten and read back, neighbours untouched");
+  for (int t = 0; t < TABLES; t++) begin
+    entries = '{0, 1, 127, 128, 254, 255};
+    foreach (entries[k]) begin
+      write_table(t, entries[k], 64'hFFFF_FFFF_FFFF_FFFF);
+      read_table(t, entries[k], entry);
+      write_table(t, entries[k], 64'h0000_0000_0000_0000);
+      read_table(t, entries[k], entry);
+      write_table(t, entries[k], {random_word(), random_word()});
+      read_table(t, entries[k], entry);
+    end
+    for (int k = 0; k < 6; k++) read_table(t, int'(random_range(0, 31)), entry);
+  end
+  write_table(3, 5, 64'h1234_5678_9ABC_DEF0);
+  for (int t = 0; t < TABLES; t++) read_table(t, 5, entry);
+
+  phase("restore the profile entries touched above");
+  load_standard_profiles();
+
+  phase("state words overwritten and read back");
+  for (int i = 200; i < 204; i++) begin
+    write_state(i, {3'b111, 1'b0, {124{1'b1}}});
+    read_state(i, word);
+    write_state(i, '0);
+    read_state(i, word);
+    write_state(i, inactive_state());
+    read_state(i, word);
+  end
+  read_state(199, word);
+  read_state(204, word);
+
+  phase("a short run leaves the queue loaded");
+  start_engine();
+  wait_descriptors(50);
+  stop_engine();
+  expect_status_bit(STATUS_STALE, 1'b0, "stale");
+
+  phase("short packets are discarded");
+  host_command(CMD_CONTROL_WRITE, 16'd0);
+  host_command(CMD_SEED_WRITE, 16'd1, {random_word()});
+  host_command(CMD_SEED_WRITE, 16'd1, {random_word(), random_word()});
+  host_command(CMD_TABLE_WRITE, 16'h0003, {random_word()});
+  host_command(CMD_STATE_WRITE, 16'd2, {random_word()});
+  host_command(CMD_STATE_WRITE, 16'd2, {random_word(), random_word()});
+  host_command(CMD_STATE_WRITE, 16'd2, {random_word(), random_word(), random_word()});
+  read_seed(1, seed_value);
+  read_table(0, 3, entry);
+  read_state(2, word);
+  expect_status_bit(STATUS_STALE, 1'b0, "stale after short state writes");
+  expect_status_bit(STATUS_RUN, 1'b0, "run after a short control write");
+
+  phase("words beyond the command length are forwarded and ignored");
+  host_command(CMD_TABLE_WRITE, 16'h0104, {random_word(), random_word(), 32'h0100_0000, 32'h0000_0001, random_word()});
+  read_table(1, 4, entry);
+  host_command(CMD_STATUS_READ, 16'h5A5A, {32'h0100_0000, 32'h0000_0001});
+  host_readback(tag, data);
+  packet = {header(CMD_READBACK, 0), random_word(), random_word(), random_word(), random_word(), random_word(), random_word(), random_word()};
+  ring_send(packet);
+  expect_status_bit(STATUS_RUN, 1'b0, "run after extra words");
+
+  phase("other hop counts are forwarded decremented and not taken");
+  for (int h = 1; h < 16; h++) begin
+    host_command_hop(CMD_TABLE_WRITE, 16'h0206, {random_word(), random_word()}, 4'(h));
+    host_command_hop(CMD_CONTROL_WRITE, 16'h0000, {32'h0000_0001}, 4'(h));
+  end
+  read_table(2, 6, entry);
+  read_status(status);
+  ring_readback(4'd7, packet_words);
+  read_status(status);
+
+  // Overrun: a header two cycles after a taken one is dropped, one
+  // addressed elsewhere is ignored, and one ten cycles after is taken
+  phase("overrun");
+  ring_idle(10);
+  valid = {1, 0, 1, 1, 1, 0, 1, 1, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+  words = {header(CMD_STATUS_READ, 16'h0011),
+           0,
+           header(CMD_TABLE_WRITE, 16'h0007), random_word(), random_word(),
+           0,
+           header(CMD_STATE_WRITE, 16'd9, 4'd3), random_word(), random_word(),
+           0,
+           header(CMD_TABLE_READ, 16'h0107),
+           0, 0, 0, 0, 0, 0, 0, 0, 0};
+  ring_drive(valid, words);
+  host_readback(tag, data);
+  if (tag[27:24] !== CMD_TABLE_READ || tag[15:0] !== 16'h0107) bench_fail("header ten cycles after a taken one was not taken");
+  read_table(0, 7, entry);
+  expect_status_bit(STATUS_OVERRUN, 1'b1, "overrun");
+  write_control(1'b0, 1'b1);
+  read_status(status);
+  if (status[10:8] !== 3'b000) bench_fail("sticky flags not cleared");
+
+  phase("a header seven cycles after a taken one is dropped");
+  ring_idle(10);
+  valid = {1, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0};
+  words = {header(CMD_STATUS_READ, 16'h0022), 0, 0, 0, 0, 0, 0, header(CMD_TABLE_READ, 16'h0008), 0, 0, 0, 0, 0, 0, 0, 0};
+  ring_drive(valid, words);
+  host_readback(tag, data);
+  if (tag !== {1'b1, 3'b000, CMD_STATUS_READ, 8'h00, 16'h0022}) bench_fail("header seven cycles after a taken one was not dropped");
+  expect_status_bit(STATUS_OVERRUN, 1'b1, "overrun");
+  write_control(1'b0, 1'b1);
+
+  phase("a read dropped as an overrun keeps the earlier read-back and its tag");
+  ring_idle(10);
+  valid = {1, 0, 1, 0, 0, 0, 0, 0, 0, 0};
+  words = {header(CMD_TABLE_READ, 16'h0010), 0, header(CMD_TABLE_READ, 16'h0020), 0, 0, 0, 0, 0, 0, 0};
+  ring_drive(valid, words);
+  host_readback(tag, data);
+  if (tag !== {1'b1, 3'b000, CMD_TABLE_READ, 8'h00, 16'h0010}) bench_fail($sformatf("tag %h after a dropped read", tag));
+
+  phase("a read dropped while running clears the read-back");
+  start_engine();
+  host_command(CMD_TABLE_READ, 16'h0020);
+  host_readback(tag, data);
+  if (tag !== 0) bench_fail("read-back valid after a read dropped while running");
+  stop_engine();
+  expect_status_bit(STATUS_ACCESS_DROPPED, 1'b1, "access_dropped");
+endtask
+
+// ============================================================================
+// start_stop_access
+// ============================================================================
+
+task automatic test_start_stop_access();
+  bit [31:0]  tag;
+  bit [31:0]  data [4];
+  bit [31:0]  status;
+  bit [127:0] word;
+  longint     count;
+
+  power_on();
+  configure_standard(32);
+  ready_mode    = READY_RANDOM;
+  ready_percent = 70;
+  start_engine();
+  wait_descriptors(200);
+
+  phase("every access while running is dropped");
+  write_seed(0, 32'h1000_0002, 32'h1000_0008, 32'h1000_0010);
+  host_command(CMD_SEED_READ, 16'd1);
+  host_readback(tag, data);
+  write_table(0, 3, {random_word(), random_word()});
+  host_command(CMD_TABLE_READ, 16'h0003);
+  host_readback(tag, data);
+  write_state(4, stream_config[4] ^ 128'hFFFF);
+  host_command(CMD_STATE_READ, 16'd4);
+  host_readback(tag, data);
+  if (tag !== 0) bench_fail("read-back valid after reads while running");
+  expect_status_bit(STATUS_ACCESS_DROPPED, 1'b1, "access_dropped");
+
+  phase("a second run bit changes nothing, clear works while running");
+  write_control(1'b1, 1'b1);
+  read_status(status);
+  wait_descriptors(100);
+
+  phase("state read while running, then a stop as the next command");
+  host_command(CMD_STATE_READ, 16'd5);
+  write_control(1'b0);
+  wait_stopped();
+  expect_status_bit(STATUS_ACCESS_DROPPED, 1'b1, "access_dropped after the read");
+  check_stores(6);
+  read_state(4, word);
+
+  phase("restart with no write between");
+  start_engine();
+  wait_descriptors(300);
+  stop_engine();
+
+  phase("restart after table and seed writes, queue not stale");
+  write_table(0, 1 * 32 + 3, profile_entry(DURATION_LONG, 3));
+  write_seed(2, random_word() | 2, random_word() | 8, random_word() | 16);
+  expect_status_bit(STATUS_STALE, 1'b0, "stale");
+  start_engine();
+  wait_descriptors(300);
+  stop_engine();
+
+  phase("restart after a state write, queue reloaded");
+  word = model.state[3];
+  word[47:0]  = model.state[7][47:0] + 48'd5000;
+  word[95:80] = 16'h0200;
+  write_state(3, word);
+  expect_status_bit(STATUS_STALE, 1'b1, "stale");
+  start_engine();
+  wait_descriptors(300);
+
+  phase("stalled: a state read is dropped and the next command stops the engine");
+  ready_mode = READY_LOW;
+  repeat (200) @(posedge clk);
+  count = descriptors;
+  host_command(CMD_STATE_READ, 16'd6);
+  write_control(1'b0);
+  host_readback(tag, data);
+  if (tag !== 0) bench_fail("read-back valid after a read dropped while stalled");
+  read_status(status);
+  if (status[STATUS_RUN] || status[STATUS_STOPPED]) bench_fail($sformatf("status %h while stalled after a stop", status));
+  write_state(6, stream_config[6] ^ 128'hFF00);
+  if (descriptors != count) bench_fail("descriptor transferred with desc_ready low");
+  ready_mode = READY_HIGH;
+  wait_stopped();
+  read_state(6, word);
+  expect_status_bit(STATUS_ACCESS_DROPPED, 1'b1, "access_dropped");
+  write_control(1'b0, 1'b1);
+
+  phase("resume after the stalled stop");
+  ready_mode = READY_PULSE_LOW;
+  start_engine();
+  wait_descriptors(300);
+  stop_engine();
+  check_stores(6);
+endtask
+
+// ============================================================================
+// start_order_range
+// ============================================================================
+
+task automatic test_start_order_range();
+  bit [47:0]  base;
+  longint     count;
+  longint     first_slot;
+  bit [127:0] word;
+
+  power_on();
+  ready_mode = READY_HIGH;
+  load_random_seeds();
+
+  phase("gap of 256 ticks at rate 1.0, short gaps, and saturated gaps");
+  load_profile(0, 0, ENTRY_CONSTANT, 32'd256 * 256);
+  load_profile(0, 1, DURATION_SHORT);
+  load_profile(0, 2, ENTRY_CONSTANT, 32'hFFFF_FFFF);
+  load_profile(1, 0, LENGTH_MIX);
+  load_profile(2, 0, BURST_SHORT);
+
+  phase("a spread of 2^34 is refused, with the earliest stream not the first");
+  base = 48'h9_8765_4321 + 48'(random_range(0, 1 << 20));
+  stream_config[0]   = make_state(base + (48'd1 << 34), 0, 16'hFFFF, 2, 2, 0, 0, 0, 1'b1);
+  stream_config[50]  = make_state(base, 0, 16'hFFFF, 2, 2, 0, 0, 0, 1'b1);
+  stream_config[100] = make_state(base + 5, 0, 16'hFFFF, 2, 2, 0, 0, 0, 1'b1);
+  stream_config[255] = make_state(base + 1000, 0, 16'h0100, 1, 1, 0, 0, 0, 1'b1);
+  for (int i = 1; i < 255; i++) if (i != 50 && i != 100) stream_config[i] = inactive_state();
+  load_states();
+  count = descriptors;
+  start_engine(1'b1);
+  expect_status_bit(STATUS_RANGE_REFUSED, 1'b1, "range_refused");
+  expect_status_bit(STATUS_STALE, 1'b1, "stale after a refusal");
+  if (descriptors != count) bench_fail("descriptor after a refused start");
+  write_control(1'b0, 1'b1);
+
+  phase("just inside is accepted, and the pop gate holds the far stream");
+  write_state(0, make_state(base + (48'd1 << 34) - 1, 0, 16'hFFFF, 2, 2, 0, 0, 0, 1'b1));
+  start_engine();
+  wait_descriptors(400);
+  stop_engine();
+  expect_status_bit(STATUS_RANGE_REFUSED, 1'b0, "range_refused after an accepted start");
+
+  phase("earliest time on the last-loaded stream, 16 streams");
+  base = 48'(random_word());
+  for (int i = 0; i < 16; i++) begin
+    stream_config[i] = make_state(base + 1000, random_word(), 16'h0100, 1, 1, 0, 0, 16'(random_range(0, 5)), 1'b1);
+    write_state(i, stream_config[i]);
+  end
+  stream_config[15][47:0] = base;
+  write_state(15, stream_config[15]);
+  for (int i = 16; i < 256; i++) if (is_active(model.state[i])) write_state(i, inactive_state());
+  count = descriptors;
+  start_engine();
+  while (descriptors <= count) @(posedge clk);
+  if (descriptor_stream[count] != 15) bench_fail($sformatf("first descriptor from stream %0d, not the earliest stream 15", descriptor_stream[count]));
+  wait_descriptors(150);
+  stop_engine();
+
+  // Earliest time on the last-loaded stream, 256 streams, stopped while
+  // the start is loading
+  phase("earliest time on the last-loaded stream, 256 streams");
+  for (int i = 0; i < STREAMS; i++) begin
+    stream_config[i] = make_state(base + 1000 + 48'(random_range(0, 300)), random_word(), 16'(random_range(16'h0080, 16'h0300)),
+                                  1, 1, 0, 0, 16'(random_range(0, 5)), 1'b1);
+  end
+  stream_config[255][47:0] = base;
+  load_states();
+  count = descriptors;
+  write_control(1'b1);
+  write_control(1'b0);
+  wait_stopped();
+  if (descriptors != count) bench_fail("descriptor after a stop during the start");
+  expect_status_bit(STATUS_STALE, 1'b0, "stale after a stop during the start");
+  count = descriptors;
+  start_engine();
+  while (descriptors <= count) @(posedge clk);
+  if (descriptor_stream[count] != 255) bench_fail($sformatf("first descriptor from stream %0d, not the earliest stream 255", descriptor_stream[count]));
+  wait_descriptors(700);
+  stop_engine();
+
+  phase("earliest keys on the last eight loaded streams, in mixed order");
+  for (int round = 0; round < 3; round++) begin
+    base = model.state[0][47:0] + 48'd100000;
+    for (int i = 0; i < STREAMS; i++) begin
+      if (i >= 248) word = make_state(base + 48'(random_range(0, 3) * 15), random_word(), 16'(random_range(0, 16'h0100)), 1, 1, 0, 0, 16'd0, 1'b1);
+      else word = make_state(base + 48'd5000 + 48'(random_range(0, 4000)), random_word(), 16'h0100, 1, 1, 0, 0, 16'(random_range(0, 5)), 1'b1);
+      write_state(i, word);
+    end
+    ready_mode = (round == 1) ? READY_RANDOM : READY_HIGH;
+    count = descriptors;
+    start_engine();
+    while (descriptors <= count + 8) @(posedge clk);
+    for (int k = 0; k < 8; k++) begin
+      if (descriptor_stream[count + k] < 248) bench_fail($sformatf("descriptor %0d after the start is from stream %0d", k, descriptor_stream[count + k]));
+    end
+    wait_descriptors(300);
+    stop_engine();
+  end
+  ready_mode = READY_HIGH;
+
+  phase("256 streams at time 0 and a constant gap of 256 ticks fill every slot");
+  for (int i = 0; i < STREAMS; i++) stream_config[i] = make_state(48'd0, random_word(), 16'h0100, 0, 0, 0, 0, 16'(random_range(0, 9)), 1'b1);
+  load_states();
+  start_engine();
+  wait_descriptors(1);
+  first_slot = last_expected.slot;
+  count      = descriptors;
+  wait_descriptors(1600);
+  if (last_expected.slot - first_slot != descriptors - count) bench_fail("model left a slot empty with a backlogged queue");
+  stop_engine();
+endtask
+
+// ============================================================================
+// heap_stress
+// ============================================================================
+
+task automatic test_heap_stress();
+  bit [47:0]       base;
+  bit [127:0]      word;
+  longint unsigned spread;
+  bit              chosen [STREAMS];
+  int              counts [6];
+
+  power_on();
+  ready_mode = READY_HIGH;
+  load_random_seeds();
+  load_profile(0, 0, DURATION_SHORT);
+  load_profile(0, 1, ENTRY_CONSTANT, 32'd0);
+  load_profile(0, 2, DURATION_LONG);
+  load_profile(1, 0, LENGTH_MIX);
+  load_profile(2, 0, BURST_SHORT);
+  load_profile(2, 1, BURST_LONG);
+
+  phase("keys just below the 2^36 wrap, with many ties");
+  base = (48'd1 << 36) - 48'd4096;
+  for (int i = 0; i < STREAMS; i++) begin
+    spread = random_percent(30) ? 63 : 4095;
+    stream_config[i] = random_stream(base, spread, 3, 3, 1, 2, 16'h0000, 16'h0300);
+    if (random_percent(10)) stream_config[i][95:80] = 16'h0000;
+  end
+  load_states();
+  start_engine();
+  wait_descriptors(5000);
+  stop_engine();
+
+  phase("new random keys for a quarter of the streams, queue reloaded");
+  for (int k = 0; k < 64; k++) begin
+    int i;
+    i = int'(random_range(0, STREAMS - 1));
+    word = model.state[i];
+    word[47:0]  = model.state[int'(random_range(0, STREAMS - 1))][47:0] + 48'(random_range(0, 1 << 14));
+    word[95:80] = 16'(random_range(0, 16'h0400));
+    write_state(i, word);
+  end
+  start_engine();
+  wait_descriptors(2000);
+  stop_engine();
+
+  // Random subsets, from fewer streams than the pipeline holds up to a full
+  // heap, with fresh keys and every other subset under random stalls
+  counts = '{8, 9, 12, 40, 130, 255};
+  foreach (counts[c]) begin
+    phase($sformatf("%0d streams at random indices", counts[c]));
+    base = model.state[0][47:0];
+    foreach (chosen[i]) chosen[i] = 1'b0;
+    for (int k = 0; k < counts[c]; k++) begin
+      int i;
+      do i = int'(random_range(0, STREAMS - 1)); while (chosen[i]);
+      chosen[i] = 1'b1;
+    end
+    for (int i = 0; i < STREAMS; i++) begin
+      if (chosen[i]) begin
+        spread = random_percent(30) ? 15 : 1 << int'(random_range(4, 14));
+        word = random_stream(base, spread, 3, 3, 1, 2, 16'h0000, 16'h0200);
+        if (random_percent(20)) word[95:80] = 16'h0000;
+        write_state(i, word);
+      end
+      else if (is_active(model.state[i])) begin
+        write_state(i, inactive_state());
+      end
+    end
+    ready_mode    = (c % 2 == 0) ? READY_HIGH : READY_RANDOM;
+    ready_percent = 60;
+    start_engine();
+    wait_descriptors(1200);
+    stop_engine();
+    check_stores(12);
+  end
+endtask
+
+// ============================================================================
+// min_gap_saturated
+// ============================================================================
+
+task automatic test_min_gap_saturated();
+  bit [47:0] base;
+  longint    gated;
+
+  power_on();
+  ready_mode = READY_HIGH;
+  load_random_seeds();
+  load_profile(0, 0, ENTRY_CONSTANT, 32'd0);
+  load_profile(0, 1, ENTRY_CONSTANT, 32'hFFFF_FFFF);
+  load_profile(1, 0, LENGTH_MIX);
+  load_profile(2, 0, BURST_SHORT);
+
+  phase("two streams at the minimum gap");
+  stream_config[0] = make_state(48'd0, 0, 16'h0100, 0, 0, 0, 0, 0, 1'b1);
+  stream_config[1] = make_state(48'd100, 0, 16'h0100, 0, 0, 0, 0, 0, 1'b1);
+  set_inactive_from(2);
+  load_states();
+  start_engine();
+  wait_descriptors(300);
+  stop_engine();
+
+  phase("nine streams at the minimum gap");
+  for (int i = 0; i < 9; i++) begin
+    stream_config[i] = make_state(model.state[0][47:0] + 48'(random_range(0, 40)), random_word(), 16'(random_word()), 0, 0, 0, 0,
+                                  16'(random_range(0, 3)), 1'b1);
+    write_state(i, stream_config[i]);
+  end
+  start_engine();
+  wait_descriptors(600);
+  stop_engine();
+
+  // Six fast streams and 250 saturated ones. The saturated streams start
+  // just under 2^33 ahead, so the pop gate closes after their first round.
+  phase("six fast streams and 250 saturated ones");
+  base = 48'(random_word());
+  for (int i = 0; i < STREAMS; i++) begin
+    if (i < 6) stream_config[i] = make_state(base + 48'(random_range(0, 100)), random_word(), 16'h0100, 0, 0, 0, 0, 0, 1'b1);
+    else stream_config[i] = make_state(base + (48'd8 << 30) - (48'd1 << 21) + 48'(random_range(0, 1 << 20)), random_word(), 16'hFFFF, 1, 1, 0, 0,
+                                       16'(random_range(0, 3)), 1'b1);
+  end
+  load_states();
+  start_engine();
+  gated = model.slot - model.pops;
+  wait_descriptors(9000);
+  gated = (model.slot - model.pops) - gated;
+  $display("pop gate closed in %0d slots", gated);
+  if (gated < 500) bench_fail("saturated run did not close the pop gate");
+  stop_engine();
+
+  // Fast streams with jittered gaps of 15 to about 60 ticks return out of
+  // key order. Among 256 streams they are the earliest keys whenever they
+  // are queued, so every stop leaves them all waiting for the resume.
+  load_profile(0, 2, ENTRY_SCALED, 13);
+  for (int fast = 7; fast <= 8; fast++) begin
+    phase($sformatf("%0d fast streams among 256, stopped and resumed", fast));
+    base = model.state[0][47:0];
+    for (int i = 0; i < STREAMS; i++) begin
+      if (i < fast) stream_config[i] = make_state(base + 48'(random_range(0, 3) * 7), random_word(), 16'h0100, 2, 2, 0, 0,
+                                                  16'(random_range(0, 3)), 1'b1);
+      else stream_config[i] = make_state(base + (48'd1 << 24) + 48'(random_range(0, 1 << 20)), random_word(), 16'hFFFF, 1, 1, 0, 0,
+                                         16'(random_range(0, 3)), 1'b1);
+    end
+    load_states();
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      ready_mode = (cycle % 3 == 2) ? READY_RANDOM : READY_HIGH;
+      start_engine();
+      wait_descriptors(longint'(random_range(60, 200)));
+      repeat (int'(random_range(0, 13))) @(posedge clk);
+      stop_engine();
+    end
+  end
+
+  // Fewer streams than the pipeline holds, with jittered gaps
+  set_inactive_from(8);
+  for (int i = 8; i < STREAMS; i++) write_state(i, stream_config[i]);
+  for (int count = 3; count <= 8; count++) begin
+    phase($sformatf("%0d streams alone with jittered gaps", count));
+    base = model.state[0][47:0];
+    for (int i = 0; i < 8; i++) begin
+      if (i < count) write_state(i, make_state(base + 48'(random_range(0, 40)), random_word(), 16'(random_range(16'h0080, 16'h0180)), 2, 2,
+                                               0, 0, 16'(random_range(0, 3)), 1'b1));
+      else write_state(i, inactive_state());
+    end
+    start_engine();
+    wait_descriptors(250);
+    stop_engine();
+  end
+endtask
+
+// ============================================================================
+// event_arithmetic
+// ============================================================================
+
+task automatic test_event_arithmetic();
+  bit [47:0]  base;
+  bit [127:0] word;
+  int         missing;
+  int         wrapped;
+  bit [15:0]  rates [7];
+
+  power_on();
+  ready_mode = READY_HIGH;
+  load_random_seeds();
+
+  phase("durations: random, ties, the 2^30 limit, below 15 ticks, saturated sum");
+  load_profile(0, 0, ENTRY_RANDOM);
+  load_profile(0, 1, ENTRY_CONSTANT, 32'd3968);
+  load_profile(0, 2, ENTRY_CONSTANT, 32'd8448);
+  load_profile(0, 3, ENTRY_CONSTANT, 32'h8000_0000);
+  load_profile(0, 4, ENTRY_CONSTANT, 32'h8000_0001);
+  load_profile(0, 5, ENTRY_CONSTANT, 32'd100);
+  for (int segment = 0; segment < 32; segment++) write_table(0, 6 * 32 + segment, make_entry(32'hFFFF_0000 + 32'(segment), 24'hFF_FFFF, 5'(segment % 3)));
+  load_profile(0, 7, DURATION_SHORT);
+
+  phase("lengths: random, the 14-bit limit and just over it, mixed");
+  load_profile(1, 0, ENTRY_RANDOM);
+  load_profile(1, 1, ENTRY_CONSTANT, 32'h3FFF);
+  load_profile(1, 2, ENTRY_CONSTANT, 32'h4000);
+  load_profile(1, 3, LENGTH_MIX);
+
+  phase("bursts: 0, 1, 65,536, 65,535, random, short");
+  load_profile(2, 0, ENTRY_CONSTANT, 32'd0);
+  load_profile(2, 1, ENTRY_CONSTANT, 32'd1);
+  load_profile(2, 2, ENTRY_CONSTANT, 32'd65536);
+  load_profile(2, 3, ENTRY_CONSTANT, 32'd65535);
+  load_profile(2, 4, ENTRY_RANDOM);
+  load_profile(2, 5, BURST_SHORT);
+
+  phase("times near the 2^48 wrap");
+  base = 48'hFFFF_FFFF_FFFF - 48'd30000 - 48'(random_range(0, 1 << 10));
+  stream_config[0] = make_state(base, 32'hFFFF_FFF0, 16'h0100, 1, 1, 3, 5, 16'd0, 1'b1);
+  stream_config[1] = make_state(base + 1, random_word(), 16'h0080, 2, 2, 0, 3, 16'd1, 1'b1);
+  stream_config[2] = make_state(base + 2, random_word(), 16'h8000, 3, 3, 1, 0, 16'd2, 1'b1);
+  stream_config[3] = make_state(base + 3, random_word(), 16'h8000, 4, 4, 2, 1, 16'hFFFF, 1'b1);
+  stream_config[4] = make_state(base + 4, random_word(), 16'h0100, 5, 5, 3, 2, 16'd0, 1'b1);
+  stream_config[5] = make_state(base + 5, random_word(), 16'h0000, 0, 0, 0, 0, 16'd3, 1'b1);
+  stream_config[6] = make_state(base + 6, random_word(), 16'hFFFF, 6, 6, 0, 4, 16'd1, 1'b1);
+  stream_config[7] = make_state(base + 7, random_word(), 16'h0100, 1, 5, 1, 1, 16'd5, 1'b1);
+  rates = '{16'h0000, 16'h0001, 16'h0080, 16'h0100, 16'h8000, 16'hFFFF, 16'h0000};
+  for (int i = 8; i < 64; i++) begin
+    rates[6] = 16'(random_word());
+    stream_config[i] = make_state(base + 48'(random_range(0, 1 << 12)), random_word(), rates[random_range(0, 6)],
+                                  3'(random_range(0, 7)), 3'(random_range(0, 7)), 3'(random_range(0, 3)), 3'(random_range(0, 5)),
+                                  random_percent(20) ? 16'hFFFF : 16'(random_range(0, 3)), 1'b1, 3'(random_word()));
+  end
+  set_inactive_from(64);
+  load_states();
+
+  start_engine();
+  wait_descriptors(4500);
+  stop_engine();
+
+  phase("every segment of every generator was decoded");
+  missing = 0;
+  for (int g = 0; g < TABLES; g++) for (int s = 0; s < 32; s++) if (model.segment_hits[g][s] == 0) missing++;
+  if (missing > 0) bench_fail($sformatf("%0d generator segments never drawn", missing));
+
+  phase("some streams passed the 2^48 wrap");
+  wrapped = 0;
+  for (int i = 0; i < 64; i++) if (model.state[i][47:0] < stream_config[i][47:0]) wrapped++;
+  $display("%0d streams passed the 2^48 wrap", wrapped);
+  if (wrapped == 0) bench_fail("no stream passed the 2^48 wrap");
+  check_stores(64);
+
+  // Gap profile p holds durations near 2^(18 + 2p). Each stream takes a rate
+  // that puts its product near 2^e, in a band of e narrow enough that every
+  // stream keeps being popped, so that each partial product of the scaling
+  // is used below the 2^30 limit. Lengths and bursts stay under theirs.
+  phase("durations and rates of every magnitude");
+  for (int profile = 0; profile < 8; profile++) begin
+    load_profile(0, profile, ENTRY_SCALED, 18 + 2 * profile);
+  end
+  load_profile(1, 0, ENTRY_SCALED, 13);
+  load_profile(1, 1, ENTRY_SCALED, 9);
+  load_profile(2, 4, ENTRY_SCALED, 15);
+  load_profile(2, 5, ENTRY_SCALED, 6);
+  for (int band = 0; band < 2; band++) begin
+    base = model.state[0][47:0];
+    for (int i = 0; i < 64; i++) begin
+      int exponent;
+      int profile;
+      int rate_exponent;
+      exponent      = (band == 0) ? int'(random_range(30, 36)) : int'(random_range(41, 45));
+      profile       = int'(random_range((exponent > 34) ? (exponent - 33) / 2 : 0, (exponent - 19) / 2 > 7 ? 7 : (exponent - 19) / 2));
+      rate_exponent = exponent - (18 + 2 * profile);
+      if (rate_exponent > 16) rate_exponent = 16;
+      word = make_state(base + 48'(random_range(0, 1 << 16)), random_word(),
+                        (16'(random_word()) | 16'h8000) >> (16 - rate_exponent),
+                        3'(profile), 3'(profile), 3'(random_range(0, 1)), 3'(random_range(4, 5)), 16'(random_range(0, 3)), 1'b1,
+                        3'(random_word()));
+      write_state(i, word);
+    end
+    start_engine();
+    wait_descriptors(2000);
+    stop_engine();
+    check_stores(64);
+  end
+endtask
+
+// ============================================================================
+// reset_in_traffic
+// ============================================================================
+
+// Resynchronises after a core reset in traffic and restarts
+task automatic recover_from_core_reset();
+  bit [31:0] status;
+  bit [95:0] seed_value;
+  wait_core_settled();
+  read_status(status);
+  if (status !== 32'h0000_000C) bench_fail($sformatf("status after rst_n is %h", status));
+  for (int g = 0; g < TABLES; g++) read_seed(g, seed_value);
+  resynchronise_states();
+  start_engine();
+  wait_descriptors(150);
+endtask
+
+task automatic test_reset_in_traffic();
+  bit [31:0] status;
+  bit [31:0] tag;
+  bit [31:0] data [4];
+  bit        valid [$];
+  bit [31:0] words [$];
+
+  power_on();
+  configure_standard(16);
+  ready_mode    = READY_RANDOM;
+  ready_percent = 60;
+  start_engine();
+  wait_descriptors(100);
+
+  phase("ring reset alone, cutting a stop after its header");
+  ring_idle(10);
+  @(negedge ring_clk);
+  ring_in_valid = 1'b1;
+  ring_in_data  = header(CMD_CONTROL_WRITE, 16'h0000);
+  ring_last_header = ring_edge;
+  @(negedge ring_clk);
+  ring_in_data  = 32'h0000_0000;
+  #(ring_period_ns * 0.2);
+  assert_ring_reset();
+  ring_in_valid = 1'b0;
+  repeat (4) @(posedge ring_clk);
+  release_ring_reset();
+  ring_idle(6);
+  wait_descriptors(100);
+  read_status(status);
+  if (!status[STATUS_RUNNING]) bench_fail("engine stopped by a packet cut by the ring reset");
+
+  // A packet in the first cycle after the ring reset is dropped, the next
+  // one after an idle cycle is taken
+  phase("packet in the first cycle after a ring reset");
+  ring_idle(10);
+  #(ring_period_ns * 0.3);
+  assert_ring_reset();
+  repeat (4) @(posedge ring_clk);
+  valid = {1, 1, 1, 1, 1, 0, 1};
+  words = {header(CMD_CONTROL_WRITE, 16'h0000), 32'h0, random_word(), random_word(), random_word(), 0, header(CMD_STATUS_READ, 16'h00AA)};
+  fork
+    ring_drive(valid, words);
+    begin
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+    end
+  join
+  ring_idle(8);
+  host_readback(tag, data);
+  if (tag !== {1'b1, 3'b000, CMD_STATUS_READ, 8'h00, 16'h00AA}) bench_fail($sformatf("tag %h after the first packet after a ring reset", tag));
+  if (!data[0][STATUS_RUNNING]) bench_fail("engine stopped by a packet in the first cycle after a ring reset");
+  wait_descriptors(100);
+
+  phase("core reset alone during a stall, with packets passing while it is low");
+  prime_crossing();
+  ready_mode = READY_LOW;
+  repeat (120) @(posedge clk);
+  #(period_ns * 0.3);
+  assert_core_reset();
+  #(0.001);
+  if (desc_valid !== 1'b0) bench_fail("desc_valid high just after rst_n fell");
+  while (core_state != 0) @(posedge ring_clk);
+  host_command_hop(CMD_TABLE_WRITE, 16'h0001, {random_word(), random_word()}, 4'd2);
+  host_command(CMD_CONTROL_WRITE, 16'h0000, {32'h0000_0001});
+  ring_readback(4'd0, packet_words);
+  ready_mode = READY_HIGH;
+  repeat (2) @(posedge clk);
+  release_core_reset();
+  recover_from_core_reset();
+
+  phase("core reset alone with desc_ready high");
+  wait_descriptors(200);
+  prime_crossing();
+  #(period_ns * 0.7);
+  assert_core_reset();
+  #(core_reset_minimum_ns());
+  release_core_reset();
+  recover_from_core_reset();
+  stop_engine();
+endtask
+
+// ============================================================================
+// reset_crossing
+// ============================================================================
+
+// Applies rst_n, ring_rst_n or both at their minimum length. The later
+// release is the one that ends the pair.
+task automatic minimum_resets(int kind);
+  real ring_low;
+  real core_low;
+  ring_low = 4.0 * ring_period_ns;
+  core_low = core_reset_minimum_ns();
+  case (kind)
+    0: begin
+      assert_core_reset();
+      #(core_low);
+      release_core_reset();
+    end
+    1: begin
+      assert_ring_reset();
+      #(ring_low);
+      release_ring_reset();
+    end
+    default: begin
+      fork
+        begin
+          #(random_range(0, 2000) / 1000.0);
+          assert_core_reset();
+          #(core_low);
+          release_core_reset();
+        end
+        begin
+          #(random_range(0, 2000) / 1000.0);
+          assert_ring_reset();
+          #(ring_low);
+          release_ring_reset();
+        end
+      join
+    end
+  endcase
+endtask
+
+task automatic test_reset_crossing();
+  bit [31:0]  status;
+  bit [127:0] word;
+  bit [127:0] old_word;
+  bit [127:0] new_word;
+  bit [31:0]  packet [$];
+  bit         valid [$];
+  bit [31:0]  words [$];
+  realtime    drive_time;
+  realtime    last_word_time;
+  realtime    reset_time;
+  longint     header_edge;
+  int         kind;
+  int         kinds [12];
+  int         steps;
+
+  power_on();
+  configure_standard(40);
+
+  phase("minimum-length resets from random states in traffic");
+  kinds = '{0, 1, 2, 0, 2, 1, 0, 2, 0, 0, 2, 0};
+  foreach (kinds[iteration]) begin
+    kind          = kinds[iteration];
+    ready_mode    = (iteration % 2 == 0) ? READY_HIGH : READY_RANDOM;
+    ready_percent = int'(random_range(20, 100));
+    start_engine();
+    wait_descriptors(longint'(random_range(20, 200)));
+    prime_crossing();
+    repeat (int'(random_range(0, 40))) @(posedge clk);
+    #(random_range(0, 900) / 1000.0 * period_ns);
+    minimum_resets(kind);
+    ring_idle(4);
+    if (kind == 1) begin
+      wait_descriptors(100);
+      stop_engine();
+    end
+    else begin
+      ready_mode = READY_HIGH;
+      wait_core_settled();
+      resynchronise_states();
+      start_engine();
+      wait_descriptors(100);
+      stop_engine();
+    end
+  end
+
+  phase("each reset asserted in each clk cycle of a state write crossing");
+  steps = int'(7.0 * ring_period_ns / period_ns);
+  for (kind = 0; kind < 3; kind++) begin
+    for (int step = 0; step < steps; step++) begin
+      old_word = model.state[200];
+      new_word = ~old_word;
+      new_word[127:96] = (old_word[127:96] == 32'h0100_0101) ? 32'h0200_0202 : 32'h0100_0101;
+      new_word[124] = 1'b0;
+      ring_idle(10);
+      fork
+        begin
+          packet = {header(CMD_STATE_WRITE, 16'd200), new_word[31:0], new_word[63:32], new_word[95:64], new_word[127:96]};
+          ring_send(packet);
+        end
+        begin
+          @(negedge ring_clk);
+          header_edge    = ring_edge;
+          drive_time     = $realtime;
+          last_word_time = drive_time + 4.5 * ring_period_ns;
+          reset_time     = drive_time + (step + 0.37) * period_ns;
+          #((step + 0.37) * period_ns);
+          minimum_resets(kind);
+        end
+      join
+      if (ring_last_header != header_edge) bench_fail("state write not sent at the planned edge");
+      ring_idle(4);
+      if (kind != 1) wait_core_settled();
+      model.states_known = 1'b0;
+      read_state(200, word);
+      model.states_known = 1'b1;
+      if (word !== old_word && (word !== new_word || reset_time < last_word_time)) begin
+        bench_fail($sformatf("state after a reset (kind %0d, step %0d) in a write is %h, old %h, new %h", kind, step, word, old_word, new_word));
+      end
+      model.state[200] = word;
+    end
+  end
+
+  // A ring reset that ends just after a header passed, or with the header in
+  // the first cycle after it. The data words are themselves start commands,
+  // which must not be taken.
+  phase("ring reset ending just after a header");
+  for (int offset = 1; offset <= 4; offset++) begin
+    ring_idle(10);
+    #(ring_period_ns * 0.3);
+    assert_ring_reset();
+    valid.delete();
+    words.delete();
+    repeat (5 - offset) begin
+      valid.push_back(1'b0);
+      words.push_back(0);
+    end
+    valid = {valid, 1, 1, 1, 1, 1, 1, 1, 0};
+    words = {words, header(CMD_STATE_WRITE, 16'd17), 32'h0100_0000, 32'h0000_0101, 32'h0100_0000, 32'h0000_0101, 32'h0100_0000,
+             32'h0000_0101, 0};
+    fork
+      ring_drive(valid, words);
+      begin
+        repeat (5) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    ring_idle(10);
+    read_status(status);
+    if (status[STATUS_RUN]) bench_fail("data word after a ring reset taken as a start");
+    read_state(17, word);
+  end
+endtask
