@@ -28,8 +28,10 @@ row.
      - Serious
      - Each register file holds its pending write and its last write for one
        more cycle, and both bypass every read.
-     - Bench run ``+test=heap``, with a heap-order check on every node write
-     - Open
+     - Bench run ``heap_stress`` (random keys across the 2^36 wrap and random
+       subsets of 8 to 255 streams) against the model, and the heap-order
+       assertions in the RTL
+     - Passes
    * - DR-2
      - With no pop gate, a saturated stream alone in the queue runs ahead of
        fast streams in flight. With six fast and 250 saturated streams the keys
@@ -39,9 +41,10 @@ row.
      - A pop gate checks the earliest key against the popped times in flight,
        and returning streams wait in an eight-entry parking buffer that
        competes with the root. The gate condition was later relaxed (RC-1).
-     - Bench run ``+test=heap`` with two and nine streams at the minimum gap
-       and a long run with saturated gaps, and the model check of every run
-     - Open
+     - Bench run ``min_gap_saturated``: two and nine streams at the minimum
+       gap, and six fast streams among 250 saturated ones, in which the gate
+       closes
+     - Passes
    * - DR-3
      - Sixteen streams, the last one loaded at time 0 and the others at 1000.
        Pops begin when the last start event is issued, so six streams leave at
@@ -49,9 +52,9 @@ row.
      - Serious
      - The first pop waits until the last start event has reached the queue,
        and a stream that finds the heap full parks.
-     - Bench run ``+test=startstop``, earliest time on the last-loaded stream,
-       at 16 and 256 streams
-     - Open
+     - Bench run ``start_order_range``: earliest time on the last-loaded
+       stream, at 16 and 256 streams
+     - Passes
    * - DR-4
      - An output stage driven by a registered ``desc_ready`` passes over a
        refused descriptor when ready is 1, 1, 0, and sends one twice when it
@@ -60,9 +63,9 @@ row.
      - The output register loads on ``desc_valid`` low or the live
        ``desc_ready``. Advance is computed from the FIFO count, which
        already includes every transfer at the port.
-     - Bench run ``+test=stalls``, random ready with single-cycle pulses,
-       checked for loss and duplication
-     - Open
+     - Bench run ``stalls``: random ready with single-cycle pulses and the
+       patterns 1, 1, 0 and 0, 1, 1, checked for loss and duplication
+     - Passes
    * - DR-5
      - Times have passed 2^35 when a stopped engine gets one stream rewritten
        to time 0 and is restarted. That stream compares as later than every
@@ -71,9 +74,9 @@ row.
      - A start from a stale queue reads every active state word and refuses
        the start, setting ``range_refused``, if a time lies 2^34 ticks or more
        after the earliest.
-     - Bench run ``+test=startstop``, a spread of 2^34 (refused) and one of
-       2^34 - 1 (accepted)
-     - Open
+     - Bench run ``start_order_range``: a spread of 2^34 refused and one of
+       2^34 - 1 accepted
+     - Passes
    * - DR-6
      - A stop arrives while stream 3's descriptor is in the FIFO and its state
        write is three cycles away. Freezing lets the resumed event overwrite a
@@ -83,9 +86,9 @@ row.
        state write and return before stopped is reported. Macro and seed
        accesses are served only while stopped, and a state write marks the
        queue stale.
-     - Bench run ``+test=startstop``, stop and start in mid-traffic with and
-       without a state write between
-     - Open
+     - Bench run ``start_stop_access``: restart with no write, with table and
+       seed writes, and with a state write
+     - Passes
    * - DR-7
      - With nine or more streams the state macro is busy in every cycle, so a
        ring state read while running is never served. The crossing stays busy
@@ -95,17 +98,18 @@ row.
      - Macro accesses while not stopped are dropped at once with
        ``access_dropped``, and a ring access enables the macro's clock gate
        itself.
-     - Bench run ``+test=ring``, state reads while running and while stalled,
-       then a stop
-     - Open
+     - Bench run ``start_stop_access``: a state read while running and while
+       stalled, then a stop as the next command
+     - Passes
    * - DR-8
      - A read of A completes, a read of B is dropped as an overrun, and the
        next read-back returns the data of A, which is taken for B.
      - Minor
      - Every read command clears the read-back valid bit, and the read-back
        carries the command, the address and the valid bit.
-     - Bench run ``+test=ring``, a dropped read followed by a read-back
-     - Open
+     - Bench run ``ring_commands``: a dropped read followed by a read-back,
+       checked by its tag
+     - Passes
    * - DR-9
      - A balanced chain 15 would hold about 358 ``ring_clk`` flops. Against
        300 ps of hold uncertainty each short path needs about 20 BUFx2 at FF,
@@ -118,7 +122,8 @@ row.
        count reported.
      - ``ring_clk`` flop count of the trial synthesis, hold-cell count of the
        first full flow run
-     - Open
+     - Open: the flop count is in the run records; the hold-cell count comes
+       with the first routed run
    * - DR-10
      - 40 to 55 mW on 0.0195 mm2 is 2.0 to 2.8 W/mm2. Scaled from a grid
        reference of 2.7% at 1.6 W/mm2 with one source point per bump, the drop
@@ -129,16 +134,17 @@ row.
        register files, sparse M7 straps and the platform's M5 and M6 straps.
      - Sign-off IR-drop check of the first full flow run, with the bump map of
        the Wicker-TGE Specification, section 10.6
-     - Open
+     - Open: first full flow run
    * - DR-11
      - A register-file read of 240 ps, two serial 36-bit compares of about
        290 ps each, 80 ps of muxes, 55 ps of setup and 28 ps of uncertainty
        make 983 ps before 33 ps of derate.
      - Serious
-     - Only one compare stands between a register-file output and the next
-       read address, and the min-child bit is selected from three compares
-       made in parallel (about 720 ps in LVT).
-     - Placed timing of the heap paths at the trial netlist
+     - No compare stands between a register-file output and the next read
+       address. Reads follow the stored min-child bit, a bit flipped in the
+       same cycle selects the sibling word read a cycle earlier, and the new
+       bit is chosen from three compares made in parallel.
+     - Placed timing of the heap paths (run records)
      - Open
    * - DR-12
      - The state macro has no write mask, so about 125 state bits ride from
@@ -147,18 +153,18 @@ row.
      - Minor
      - The budget is recounted by unit and the outline is taken from the
        first synthesis.
-     - Flop and cell counts of the trial synthesis
-     - Open
+     - Flop and cell counts of the trial synthesis (run records)
+     - Closed
    * - DR-13
      - The platform's Verilog views OR the write data into the old word, so 2
        written over 1 reads back 3, and the 64x64 and 128x64 register-file
        views are single-port against a two-port LEF.
      - Minor
      - The project models all seven macros itself, behind the wrappers.
-     - Sign-off macro check of LEF, Liberty and model pins, and bench run
-       ``+test=tables``, which overwrites table and state entries and reads
-       them back
-     - Open
+     - Sign-off macro check of LEF, Liberty and model pins (first full flow
+       run), and bench run ``ring_commands``, which overwrites table and state
+       entries and reads them back
+     - Passes in the bench; the macro check is open
    * - RC-1
      - 256 streams start at time 0 with a constant gap of 256 ticks. The
        plan's gate stays shut until all six streams in flight have returned
@@ -169,9 +175,9 @@ row.
        popped time in flight. Keys stay within 2^34 of each other, so the
        36-bit comparison remains exact, and order is earliest-first among the
        queued streams.
-     - Bench run ``+test=workload``, the backlogged run that measures the
-       sustained rate
-     - Open
+     - Bench runs ``start_order_range`` (256 streams at time 0 with a 256-tick
+       gap fill every slot) and ``workload`` (530.2 M/s measured)
+     - Passes
    * - RC-2
      - The hop count that the addressed engine forwards was not defined, so an
        engine further down the chain could see its own zero and repeat the
@@ -179,8 +185,9 @@ row.
      - Serious
      - Every engine forwards the header with the hop count minus one, modulo
        16, in its 4-bit field.
-     - Bench run ``+test=ring`` and the chained-engine bench ``tests/chain``
-     - Open
+     - Bench run ``ring_commands`` (hop counts 1 to 15 at ``ring_out``) and the
+       chained-engine bench ``tests/chain``
+     - Passes
    * - RC-3
      - A ring reset in mid-packet is released while data words are still
        arriving, and one of them can be taken as a header.
@@ -188,13 +195,14 @@ row.
      - Packets are separated by at least one idle cycle, and the first valid
        word after an idle cycle is the header. After a ring reset the input is
        ignored until an idle cycle, and short packets are discarded.
-     - Bench run ``+test=resets``
-     - Open
+     - Bench runs ``reset_in_traffic`` and ``reset_crossing``: a ring reset
+       that ends just after a header whose data words are commands
+     - Passes
    * - RC-4
      - The burst count could be read in two ways that differ by one packet,
        and the overflow of the new count was not defined.
      - Minor
      - The count includes the packet being popped, 0 and 1 both mean the last
        packet, and the new count saturates to 1 to 65,535.
-     - Bench run ``+test=arithmetic``
-     - Open
+     - Bench run ``event_arithmetic``: burst values 0, 1, 65,535 and 65,536
+     - Passes

@@ -152,29 +152,23 @@ operation reads the same node in that cycle or on the edge that takes the
 write. Each register file therefore keeps its pending write and its last
 write for one more cycle, and both bypass every read to the same address.
 
-The read address of the next level comes from the min-child bit that the
-register file returned in the previous cycle, so heap compares sit on
-register-file read paths. Only one compare may stand between a register-file
-output and the next read address. The min-child bit to be written is selected
-from three compares made in parallel (``x`` against the grandchild, the
-grandchild against the sibling, ``x`` against the sibling). The table below
-estimates the resulting longest heap path in LVT cells at SS.
+No compare stands between a register-file output and the next read address.
+A read always takes the child that the stored min-child bit names. When the
+operation ahead rewrites that bit in the same cycle, the level takes instead
+the sibling word that it read one cycle earlier (the flip). The min-child bit
+to be written is selected from three compares made in parallel (``x``
+against the grandchild, the grandchild against the sibling, ``x`` against the
+sibling) and is stored one cycle late. Each register file therefore holds a
+written word for one more cycle, and both the held write and the last write
+bypass every read to the same address. Steps pass the raw child word and its
+compare result, and the next step forms the minimum and the maximum.
 
-.. table:: Longest heap path
-
-   =================================================================  ==========
-   Step                                                               Delay (ps)
-   =================================================================  ==========
-   Register-file read (218 ps in the typical-only view, plus 10%)     240
-   36-bit serial-number compare with stream tie-break                 290
-   Min-child and address muxes                                        110
-   Register-file address setup (50 ps plus 10%)                       55
-   Setup uncertainty                                                  28
-   Total                                                              723
-   =================================================================  ==========
-
-This leaves about 220 ps of the 943 ps period for wire delay and the 5% OCV
-derate. Two compares in series would need about 983 ps before derate.
+The longest heap paths are then a register-file read (218 ps in the
+typical-only view, derated by 10%), one 36-bit serial-number compare with the
+stream tie-break and a mux into a flop. A read, two compares in series and the
+address setup would need about 983 ps before derate, which is why the flip
+replaces the compare on the address path. The placed slack of these paths is
+recorded in the run records.
 
 4.3 Parking buffer and pop gate
 -------------------------------

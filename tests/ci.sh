@@ -32,8 +32,8 @@ mkdir -p build/ci
 # Specification and testbench
 step lock_design_bench signoff run signoff/wicker_tge.toml --only lock,design,bench -j "$jobs" --out build/ci/signoff_bench
 step mutants           signoff run signoff/wicker_tge.toml --only mutants -j "$jobs" --out build/ci/signoff_mutants
-step unit_tests        make -s unit-tests
-step documents         make -s doc-check
+step unit_tests        tests/units.sh
+step documents         tests/doc_check.sh
 
 # Flow through global placement
 step flow              make -s ci-place
