@@ -2,7 +2,7 @@
 # wicker_tge.toml : sign-off configuration of the implementation
 # ============================================================================
 
-include = ["signoff/wicker_tge.limits.toml"]
+include = ["signoff/wicker_tge.limits.toml", "signoff/wicker_tge.bumps.toml"]
 design  = "design.json"
 patience = 4
 

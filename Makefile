@@ -1,0 +1,177 @@
+# ============================================================================
+# Makefile : Wicker-TGE implementation flow
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.SUFFIXES:
+.DELETE_ON_ERROR:
+
+export BUILD    ?= build
+export FLOW_DIR  = $(CURDIR)/flow
+export SDC_FILE  = $(CURDIR)/constraints/$(DESIGN).func.sdc
+export SHIFT_SDC = $(CURDIR)/constraints/$(DESIGN).shift.sdc
+
+include flow/settings.mk
+
+OPENROAD = openroad -exit -no_splash -threads $(THREADS)
+YOSYS    = yosys -q -c
+
+# A clean clone has no build link, so the folder is then made in place.
+BUILD_MADE := $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
+
+.PHONY: all synth scan floorplan macros pins taps pdn global place reports
+all: reports
+
+# ----------------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------------
+# Stages depend on hashes of their inputs, not on the inputs' dates. A hash
+# file is rewritten only when the content changes, so an edit that leaves a
+# file as it was, or a stage that writes the same result again, stops there.
+HASH = $(BUILD)/hash
+hashes = $(foreach file,$(1),$(HASH)/$(file).sha1)
+
+$(HASH)/%.sha1: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Yosys writes a netlist's assignments in varying order, so netlists are
+# hashed with their lines sorted.
+$(HASH)/%.v.sha1: %.v FORCE
+	@mkdir -p $(@D)
+	@sort $< | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Each stage's settings go into a file of their own, hashed the same way.
+$(BUILD)/settings/%.env: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,$($*_settings),'$(name)=$($(name))') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# Runs one stage: $(call run,NAME,FOLDER,COMMAND)
+define run
+	@mkdir -p $(BUILD)/$(2)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if ! STAGE_DIR=$(BUILD)/$(2) $(3) > $(BUILD)/$(2)/$(1).log 2>&1; then \
+	  tail -n 40 $(BUILD)/$(2)/$(1).log; \
+	  echo "$(1) failed, log in $(BUILD)/$(2)/$(1).log"; \
+	  exit 1; \
+	fi; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(2)/$(1).time
+endef
+
+# ----------------------------------------------------------------------------
+# Kit Liberty, unpacked once for Yosys and ABC
+# ----------------------------------------------------------------------------
+$(LIB_CACHE)/%.lib: $(KIT_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+
+$(LIB_CACHE)/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+LIBS = $(SS_LIBS) $(FF_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth_settings = DESIGN THREADS VT_FLAVOURS DONT_USE RTL_FILES SYNTH_PERIOD ABC_SCRIPT ABC_DRIVER ABC_LOAD_FF TIE_HIGH TIE_LOW MACROS
+
+SYNTH_OUT = $(BUILD)/synth/$(DESIGN).v
+synth: $(SYNTH_OUT)
+$(SYNTH_OUT): $(call hashes,$(RTL_FILES) flow/synth.tcl) $(BUILD)/settings/synth.env | $(LIBS)
+	$(call run,synth,synth,$(YOSYS) $(FLOW_DIR)/synth.tcl)
+
+# ----------------------------------------------------------------------------
+# OpenROAD stages
+# ----------------------------------------------------------------------------
+COMMON = $(call hashes,flow/load.tcl constraints/$(DESIGN).func.sdc /opt/signoff/sdc.tcl)
+
+openroad_settings  = DESIGN THREADS VT_FLAVOURS MACROS REPAIR_DONT_USE
+scan_settings      = $(openroad_settings) SCAN_ENABLE_PORT TIE_LOW TIE_HIGH UNIT_PREFIXES
+floorplan_settings = $(openroad_settings) CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE
+macros_settings    = $(openroad_settings) MACRO_HALO BUS_BAND MIN_CHANNEL SOUTH_BAND FIFO_CHANNEL PAIR_GAP TABLE_GAP TABLE_LENGTH TABLE_BURST
+pins_settings      = $(openroad_settings) PIN_LAYERS_NORTH PIN_LAYERS_SIDE PIN_LAYERS_SOUTH PIN_PITCH
+taps_settings      = $(openroad_settings) TAP_CELL TAP_DISTANCE MACRO_HALO MIN_CHANNEL
+pdn_settings       = $(openroad_settings) BUMP_PITCH BUMP_OFFSET_X BUMP_OFFSET_Y MACRO_HALO
+global_settings    = $(openroad_settings) SCAN_ENABLE_PORT PLACE_DENSITY CELL_PADDING MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT
+place_settings     = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT SETUP_MARGIN MAX_FANOUT TREE_BUFFER
+reports_settings   = $(openroad_settings) MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT UNIT_PREFIXES
+
+SCAN_OUT      = $(BUILD)/scan/$(DESIGN).odb
+FLOORPLAN_OUT = $(BUILD)/floorplan/$(DESIGN).odb
+MACROS_OUT    = $(BUILD)/macros/$(DESIGN).odb
+PINS_OUT      = $(BUILD)/pins/$(DESIGN).odb
+TAPS_OUT      = $(BUILD)/taps/$(DESIGN).odb
+PDN_OUT       = $(BUILD)/pdn/$(DESIGN).odb
+GLOBAL_OUT    = $(BUILD)/place/$(DESIGN).global.odb
+PLACE_OUT     = $(BUILD)/place/$(DESIGN).odb
+REPORTS_OUT   = $(BUILD)/place/reports/summary.rpt
+
+scan: $(SCAN_OUT)
+$(SCAN_OUT): $(call hashes,$(SYNTH_OUT) flow/scan.tcl) $(COMMON) $(BUILD)/settings/scan.env | $(LIBS)
+	$(call run,scan,scan,$(OPENROAD) $(FLOW_DIR)/scan.tcl)
+
+floorplan: $(FLOORPLAN_OUT)
+$(FLOORPLAN_OUT): $(call hashes,$(SCAN_OUT) flow/floorplan.tcl) $(COMMON) $(BUILD)/settings/floorplan.env | $(LIBS)
+	$(call run,floorplan,floorplan,$(OPENROAD) $(FLOW_DIR)/floorplan.tcl)
+
+macros: $(MACROS_OUT)
+$(MACROS_OUT): $(call hashes,$(FLOORPLAN_OUT) flow/macros.tcl) $(COMMON) $(BUILD)/settings/macros.env | $(LIBS)
+	$(call run,macros,macros,$(OPENROAD) $(FLOW_DIR)/macros.tcl)
+
+pins: $(PINS_OUT)
+$(PINS_OUT): $(call hashes,$(MACROS_OUT) flow/pins.tcl) $(COMMON) $(BUILD)/settings/pins.env | $(LIBS)
+	$(call run,pins,pins,$(OPENROAD) $(FLOW_DIR)/pins.tcl)
+
+taps: $(TAPS_OUT)
+$(TAPS_OUT): $(call hashes,$(PINS_OUT) flow/taps.tcl) $(COMMON) $(BUILD)/settings/taps.env | $(LIBS)
+	$(call run,taps,taps,$(OPENROAD) $(FLOW_DIR)/taps.tcl)
+
+pdn: $(PDN_OUT)
+$(PDN_OUT): $(call hashes,$(TAPS_OUT) flow/pdn.tcl) $(COMMON) $(BUILD)/settings/pdn.env | $(LIBS)
+	$(call run,pdn,pdn,$(OPENROAD) $(FLOW_DIR)/pdn.tcl)
+
+global: $(GLOBAL_OUT)
+$(GLOBAL_OUT): $(call hashes,$(PDN_OUT) flow/global_place.tcl) $(COMMON) $(BUILD)/settings/global.env | $(LIBS)
+	$(call run,global,place,$(OPENROAD) $(FLOW_DIR)/global_place.tcl)
+
+place: $(PLACE_OUT)
+$(PLACE_OUT): $(call hashes,$(GLOBAL_OUT) flow/place.tcl) $(COMMON) $(BUILD)/settings/place.env | $(LIBS)
+	$(call run,place,place,$(OPENROAD) $(FLOW_DIR)/place.tcl)
+
+reports: $(REPORTS_OUT)
+$(REPORTS_OUT): $(call hashes,$(PLACE_OUT) flow/reports.tcl) $(COMMON) $(BUILD)/settings/reports.env | $(LIBS)
+	$(call run,reports,place/reports,$(OPENROAD) $(FLOW_DIR)/reports.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+.PHONY: ci ci-place check-floorplan check-floorplan-negative
+
+ci:
+	bash tests/ci.sh
+
+ci-place: global
+
+# The floorplan and scan targets, held on the latest placed database.
+CHECK_ODB ?= $(GLOBAL_OUT)
+check-floorplan: $(CHECK_ODB)
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl
+
+# The same check with desc_valid moved to the west edge, in memory, must fail,
+# and fail on the pin's side.
+check-floorplan-negative: $(CHECK_ODB)
+	@log=$(BUILD)/check_negative.log; \
+	if CHECK_ODB=$(CHECK_ODB) MOVE_PIN=desc_valid $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl > $$log 2>&1; then \
+	  echo "the floorplan check passed a moved pin"; exit 1; \
+	fi; \
+	grep -q "desc_valid is on the west edge" $$log || { tail -n 20 $$log; echo "the floorplan check failed for another reason"; exit 1; }; \
+	grep "FLW-00[67]" $$log

@@ -1,0 +1,113 @@
+# ============================================================================
+# settings.mk : flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+export DESIGN       = wicker_tge
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export THREADS      = 8
+export MACROS       = fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64
+
+# Flavours in order of preference. The first one gives the flops, ties and
+# the buffers that repair adds.
+export VT_FLAVOURS = LVT RVT SLVT
+
+# Liberty by corner: SS for setup, FF for hold. The macros have one typical
+# view, which is loaded at both corners and derated in the SDC.
+KIT_LIB   = $(PLATFORM_DIR)/lib/NLDM
+LIB_CACHE = $(BUILD)/lib
+kit_libs  = $(foreach vt,$(VT_FLAVOURS), \
+              asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
+              asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
+              asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
+              asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib \
+              asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export SS_LIBS    = $(addprefix $(LIB_CACHE)/,$(call kit_libs,SS))
+export FF_LIBS    = $(addprefix $(LIB_CACHE)/,$(call kit_libs,FF))
+export MACRO_LIBS = $(foreach m,$(MACROS),$(KIT_LIB)/$(m).lib)
+
+export TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,$(patsubst %VT,%,$(VT_FLAVOURS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Cells left out of synthesis and repair. DFFHQx4 has no scan twin, and
+# synthesis makes no scan flops or clock gates of its own. Repair may size
+# both.
+export DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG*
+export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
+export SYNTH_PERIOD   = 943
+export ABC_SCRIPT     = $(FLOW_HOME)/scripts/abc_speed.script
+export ABC_DRIVER     = BUFx4_ASAP7_75t_L
+export ABC_LOAD_FF    = 5.0
+export TIE_HIGH       = TIEHIx1_ASAP7_75t_L H
+export TIE_LOW        = TIELOx1_ASAP7_75t_L L
+
+# ----------------------------------------------------------------------------
+# Scan replacement
+# ----------------------------------------------------------------------------
+export SCAN_ENABLE_PORT = scan_en
+export UNIT_PREFIXES    = u_heap u_event u_output u_control u_ring u_crossing u_pbus u_core_reset u_ring_reset u_core_reset_in_ring u_ring_reset_in_core
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export CORE_UTILIZATION = 0.54
+export CORE_ASPECT      = 1.5
+export CORE_MARGIN      = 2.16
+export SITE             = asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+export MACRO_HALO   = 5.0
+export BUS_BAND     = 15.0
+export MIN_CHANNEL  = 14.0
+export SOUTH_BAND   = 12.96
+export FIFO_CHANNEL = 18.0
+export PAIR_GAP     = 4.0
+export TABLE_GAP    = g_table[0]
+export TABLE_LENGTH = g_table[1]
+export TABLE_BURST  = g_table[2]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+export PIN_LAYERS_NORTH = M5 M7
+export PIN_LAYERS_SIDE  = M4 M6
+export PIN_LAYERS_SOUTH = M5 M7
+export PIN_PITCH        = 0.384
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+export TAP_CELL     = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+export BUMP_PITCH    = 50.0
+export BUMP_OFFSET_X = 10.0
+export BUMP_OFFSET_Y = 21.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Signals route on M2 to M7 (M1 holds the cell pins), and M8 and M9 carry
+# power only.
+export MIN_LAYER        = M2
+export MIN_CLOCK_LAYER  = M4
+export MAX_LAYER        = M7
+export LAYER_ADJUSTMENT = 0.25
+export PLACE_DENSITY    = 0.62
+export CELL_PADDING     = 0
+export SETUP_MARGIN     = 20
+export MAX_FANOUT       = 24
+export TREE_BUFFER      = BUFx4_ASAP7_75t_L

@@ -1,0 +1,79 @@
+# ============================================================================
+# synth.tcl : flat synthesis to ASAP7 cells
+# ============================================================================
+
+yosys -import
+
+set out $::env(STAGE_DIR)
+set design $::env(DESIGN)
+set ss_libs $::env(SS_LIBS)
+set flop_lib [lsearch -inline -glob $ss_libs *SEQ_LVT_SS*]
+
+set dont_use {}
+foreach pattern $::env(DONT_USE) {
+  lappend dont_use -dont_use $pattern
+}
+
+set liberty {}
+foreach lib $ss_libs {
+  lappend liberty -liberty $lib
+}
+set area_libs $liberty
+foreach lib $::env(MACRO_LIBS) {
+  lappend area_libs -liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Read
+# ----------------------------------------------------------------------------
+foreach lib [concat $ss_libs $::env(MACRO_LIBS)] {
+  read_liberty -lib -ignore_miss_dir -setattr blackbox $lib
+}
+
+read_slang --threads $::env(THREADS) --top $design --ignore-assertions {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+synth -top $design -flatten -noabc -run :fine
+synth -top $design -flatten -noabc -run fine:check
+
+# Flops take the name of the register bit they hold, so equivalence and the
+# stage slack table can find them.
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+opt_clean -purge
+
+# ----------------------------------------------------------------------------
+# Flops
+# ----------------------------------------------------------------------------
+dfflibmap -liberty $flop_lib {*}$dont_use
+opt
+
+# ----------------------------------------------------------------------------
+# Logic
+# ----------------------------------------------------------------------------
+setundef -zero
+
+set constraints $out/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell $::env(ABC_DRIVER)"
+puts $file "set_load $::env(ABC_LOAD_FF)"
+close $file
+
+abc -script $::env(ABC_SCRIPT) {*}$liberty {*}$dont_use -constr $constraints -D $::env(SYNTH_PERIOD)
+opt_clean -purge
+
+# ----------------------------------------------------------------------------
+# Ties and checks
+# ----------------------------------------------------------------------------
+hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+splitnets -ports
+opt_clean -purge
+
+tee -o $out/check.rpt check -mapped
+check -assert -mapped
+tee -o $out/stat.rpt stat {*}$area_libs
+
+write_verilog -noattr -noexpr -nohex -nodec $out/$design.v
