@@ -175,3 +175,13 @@ check-floorplan-negative: $(CHECK_ODB)
 	fi; \
 	grep -q "desc_valid is on the west edge" $$log || { tail -n 20 $$log; echo "the floorplan check failed for another reason"; exit 1; }; \
 	grep "FLW-00[67]" $$log
+
+# ----------------------------------------------------------------------------
+# Picture of the placed design for the README
+# ----------------------------------------------------------------------------
+.PHONY: picture
+picture: $(PLACE_OUT)
+	@mkdir -p $(BUILD)/picture
+	echo "read_db $(PLACE_OUT); write_def $(BUILD)/picture/$(DESIGN).def" > $(BUILD)/picture/def.tcl
+	$(OPENROAD) $(BUILD)/picture/def.tcl > $(BUILD)/picture/def.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/picture/$(DESIGN).def $(CELL_LEFS) $(MACRO_LEFS) runs/layout_placed.png

@@ -144,8 +144,9 @@ row.
        address. Reads follow the stored min-child bit, a bit flipped in the
        same cycle selects the sibling word read a cycle earlier, and the new
        bit is chosen from three compares made in parallel.
-     - Placed timing of the heap paths (run records)
-     - Open
+     - Placed timing of the heap paths (run records, R5): register file to
+       compare to the level-5 step meets with +22.5 ps
+     - Passes
    * - DR-12
      - The state macro has no write mask, so about 125 state bits ride from
        cycle 2 to cycle 12, and every heap level carries an element and a
@@ -153,7 +154,8 @@ row.
      - Minor
      - The budget is recounted by unit and the outline is taken from the
        first synthesis.
-     - Flop and cell counts of the trial synthesis (run records)
+     - Flop and cell counts of the trial synthesis (run records, R3): 9,707
+       flops, 57,536 cells
      - Closed
    * - DR-13
      - The platform's Verilog views OR the write data into the old word, so 2

@@ -550,13 +550,17 @@ strap runs under every bump column and an M8 strap along every bump row, and
 further M8 and M9 straps pass over the register-file islands. The macro grids
 reach the macros' M4 supply pins.
 
-For the IR-drop analysis each rail is fed at bump sites 50 um apart. VDD
-sites lie at (25 + 50i, 25 + 50j) um and VSS sites at (50 + 50i, 50 + 50j) um
-from the lower-left core corner, which gives six sites per rail in a
-172 x 115 um core. Each bump is modelled as source points at 2 um spacing
-along the M9 strap under its 16 um pad. The static drop must stay within 3%
-per rail, with 2 mW for each 256x64 or two-port macro, 3 mW for the 256x128
-(15 mW in all) and the logic power of the sustained workload run.
+For the IR-drop analysis each rail is fed at bump sites 50 um apart, the
+sites of one rail offset from the other's by 25 um in both directions. The
+M9 straps of each rail run under its bump columns and the M8 straps along
+its bump rows, so a bump site is a crossing of one rail's M8 and M9 straps.
+In the 184.7 x 123.1 um core this gives six VDD sites and up to twelve VSS
+sites, the last VSS row cut by the die edge. Each bump is modelled as source
+points every 2 um along the M9 strap under its 16 um pad. The sources are
+generated from the grid by the flow (flow/bumps.tcl) into the sign-off
+configuration. The static drop must stay within 3% per rail, with 2 mW for
+each 256x64 or two-port macro, 3 mW for the 256x128 (15 mW in all) and the
+logic power of the sustained workload run.
 
 11. Budgets
 ===========

@@ -1,0 +1,85 @@
+.. ===========================================================================
+.. runs.rst : table of runs
+.. ===========================================================================
+
+=====================
+Wicker-TGE Run Table
+=====================
+
+1. Runs
+=======
+
+The table lists every run that decided something. Setup figures are at the
+SS corner with scan flops, clock gates, 5% OCV derates, 10% on the
+typical-only macro views and 28 ps of uncertainty, with ideal clocks until
+the clock tree exists. Hold, overflow and DRC count come with the clock tree
+and routing of the next pass.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R1
+     - a88f907
+     - Testbench, 10 runs, 530.2 M/s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r1_bench.rst
+   * - R2
+     - c6a9668
+     - Mutants, 25 of 30 and 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r2_mutants.rst
+   * - R3
+     - 67da881
+     - Synthesis and scan swap, 57,536 cells, 9,707 flops
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,137
+     - r3_synthesis.rst
+   * - R4
+     - working tree
+     - Global placement, no repair
+     - +10.2
+     - 0
+     - not run
+     - 
+     - 
+     - 8,805
+     - r4_global_trial.rst
+   * - R5
+     - c6a9668
+     - Detailed placement, 54,890 cells
+     - +22.0
+     - 0
+     - not run
+     - 
+     - 
+     - 7,996
+     - r5_placed.rst
+
+The placement picture in ``layout_placed.png`` is made from the R5 database
+by ``make picture`` (flow/picture.py), with cells coloured by unit: heap red,
+event pipeline blue, output green, through bus orange, ring purple,
+crossing brown, control pink, unnamed logic grey and macros dark grey.
