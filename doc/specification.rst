@@ -231,11 +231,13 @@ cycle 0.
    1 to 2   State read (odd cycle), registered
    3        Generator step, segment decode, gap or off select, table addresses
    4        Table reads, registered
-   5 to 6   Three 24 x 16 slope multiplies
-   7        Shift and add base, length, time and sequence to the FIFO
-   8 to 9   32 x 16 duration scaling by the rate factor
-   10       Round, saturate at 2^30, raise to 15 ticks
-   11       48-bit time add, sequence and count update
+   5        Three 24 x 16 slope multiplies, into the last compressor level
+   6        Last compressor level finished, shift, base added in carry-save form
+   7        Final add and saturation, length, time and sequence to the FIFO
+   8        32 x 16 duration times rate factor, into the last compressor level
+   9        Last compressor level finished, round, limit tests
+   10       Saturate at 2^30, raise to 15 ticks, low 20 bits of the time add
+   11       High 28 bits of the time add, sequence and count update
    12       State write (even cycle), return to the parking buffer
    =======  ===================================================================
 

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module tge_adder #(
-  parameter int WIDTH = 32
+  parameter int WIDTH       = 32,
+  parameter bit PREFIX_ROWS = 1'b0
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
@@ -18,10 +19,17 @@ module tge_adder #(
   logic [WIDTH-1:0]           half_sum;
 
   // The prefix tree propagates on a | b, which gives the same carries as
-  // a ^ b and lets a caller force a carry out of a column.
-  assign generate_bits[0] = a & b;
-  assign propagate_bits[0] = a | b;
-  assign half_sum = a ^ b;
+  // a ^ b and lets a caller force a carry out of a column. With PREFIX_ROWS
+  // set, a and b already hold a & b and a | b from the stage before.
+  if (PREFIX_ROWS) begin : g_prefix_rows
+    assign generate_bits[0] = a;
+    assign propagate_bits[0] = b;
+    assign half_sum = b & ~a;
+  end else begin : g_operand_rows
+    assign generate_bits[0] = a & b;
+    assign propagate_bits[0] = a | b;
+    assign half_sum = a ^ b;
+  end
 
   // --------------------------------------------------------------------------
   // Prefix levels

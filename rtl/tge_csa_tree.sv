@@ -1,14 +1,14 @@
 // ============================================================================
-// tge_csa_tree.sv : 4:2 compressor tree to sum and carry rows
+// tge_csa_tree.sv : 4:2 compressor tree to a few rows
 // ============================================================================
 
 module tge_csa_tree #(
-  parameter int WIDTH = 40,
-  parameter int ROWS  = 16
+  parameter int WIDTH    = 40,
+  parameter int ROWS     = 16,
+  parameter int OUT_ROWS = 2
 ) (
-  input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]           sum,
-  output logic [WIDTH-1:0]           carry
+  input  logic [ROWS-1:0][WIDTH-1:0]     rows,
+  output logic [OUT_ROWS-1:0][WIDTH-1:0] reduced
 );
 
   function automatic int rows_after(input int count);
@@ -32,7 +32,7 @@ module tge_csa_tree #(
     int levels;
     count = ROWS;
     levels = 0;
-    while (count > 2) begin
+    while (count > OUT_ROWS) begin
       count = rows_after(count);
       levels++;
     end
@@ -100,7 +100,8 @@ module tge_csa_tree #(
     end
   end
 
-  assign sum = level_rows[LEVELS][0];
-  assign carry = level_rows[LEVELS][1];
+  for (genvar row = 0; row < OUT_ROWS; row++) begin : g_out
+    assign reduced[row] = level_rows[LEVELS][row];
+  end
 
 endmodule

@@ -12,10 +12,15 @@ module tge_gap_scaler (
 );
 
   logic [15:0][47:0] partial;
-  logic [47:0]       tree_sum;
-  logic [47:0]       tree_carry;
-  logic [47:0]       sum_s9;
-  logic [47:0]       carry_s9;
+  logic [3:0][47:0]  tree_rows;
+  logic [47:0]       first_sum;
+  logic [47:0]       first_carry;
+  logic [47:0]       late_pair;
+  logic [47:0]       first_sum_s9;
+  logic [47:0]       late_pair_s9;
+  logic [47:0]       late_row_s9;
+  logic [47:0]       sum;
+  logic [47:0]       carry;
   logic [47:0]       round_a;
   logic [47:0]       round_b;
   logic [47:0]       total;
@@ -28,38 +33,46 @@ module tge_gap_scaler (
   logic              use_minimum_s10;
 
   // --------------------------------------------------------------------------
-  // Stage 8: partial products and compressor tree
+  // Stage 8: partial products, compressor tree to four rows
   // --------------------------------------------------------------------------
   for (genvar row = 0; row < 16; row++) begin : g_partial
     assign partial[row] = rate[row] ? (48'(duration) << row) : 48'd0;
   end
 
   tge_csa_tree #(
-    .WIDTH(48),
-    .ROWS (16)
+    .WIDTH   (48),
+    .ROWS    (16),
+    .OUT_ROWS(4)
   ) u_tree (
-    .rows (partial),
-    .sum  (tree_sum),
-    .carry(tree_carry)
+    .rows   (partial),
+    .reduced(tree_rows)
   );
 
+  assign first_sum = (tree_rows[0] ^ tree_rows[1]) ^ tree_rows[2];
+  assign first_carry = ((tree_rows[0] & tree_rows[1]) | (tree_rows[0] & tree_rows[2]) | (tree_rows[1] & tree_rows[2])) << 1;
+  assign late_pair = tree_rows[3] ^ first_carry;
+
   always_ff @(posedge clock_s9) begin
-    sum_s9 <= tree_sum;
-    carry_s9 <= tree_carry;
+    first_sum_s9 <= first_sum;
+    late_pair_s9 <= late_pair;
+    late_row_s9 <= tree_rows[3];
   end
 
   // --------------------------------------------------------------------------
-  // Stage 9: product plus half a tick, drop 16 bits
+  // Stage 9: last compressor level, plus half a tick, drop 16 bits
   // --------------------------------------------------------------------------
+  assign sum = first_sum_s9 ^ late_pair_s9;
+  assign carry = ((late_pair_s9 & first_sum_s9) | (~late_pair_s9 & late_row_s9)) << 1;
+
   // The half tick enters a row of adders over bits 15 and up. Bit 15 adds
   // both rows and the constant, and the bits above are half adders.
-  assign round_a[14:0] = sum_s9[14:0];
-  assign round_b[14:0] = carry_s9[14:0];
-  assign round_a[15] = ~(sum_s9[15] ^ carry_s9[15]);
+  assign round_a[14:0] = sum[14:0];
+  assign round_b[14:0] = carry[14:0];
+  assign round_a[15] = ~(sum[15] ^ carry[15]);
   assign round_b[15] = 1'b0;
-  assign round_a[47:16] = sum_s9[47:16] ^ carry_s9[47:16];
-  assign round_b[16] = sum_s9[15] | carry_s9[15];
-  assign round_b[47:17] = sum_s9[46:16] & carry_s9[46:16];
+  assign round_a[47:16] = sum[47:16] ^ carry[47:16];
+  assign round_b[16] = sum[15] | carry[15];
+  assign round_b[47:17] = sum[46:16] & carry[46:16];
 
   tge_adder #(
     .WIDTH(48)
