@@ -107,11 +107,9 @@ The top level ``wicker_tge`` contains the units listed below.
    ``tge_ring_crossing``         Word crossing, command assembly and decode,       Flops
                                  read-back register (``clk``)
    ``tge_pbus``                  Two flop stages of the through bus                1,088 flops, no reset, no enable
-   ``tge_sram_256x128``          Wrapper of the state macro                        ``fakeram_256x128``
-   ``tge_sram_256x64``           Wrapper of a table macro                          ``fakeram_256x64``
-   ``tge_regfile_32x46``         Wrapper of heap level 5                           ``fakeregfile_32x46``
-   ``tge_regfile_64x64``         Wrapper of heap level 6                           ``fakeregfile_64x64``
-   ``tge_regfile_128x64``        Wrapper of heap level 7                           ``fakeregfile_128x64``
+   ``tge_sram``                  Wrapper of the state and table macros             ``fakeram_256x128``, ``fakeram_256x64``
+   ``tge_regfile``               Wrapper of heap levels 5 to 7                     ``fakeregfile_32x46``, ``_64x64``,
+                                                                                   ``_128x64``
    ``tge_clock_gate``            Clock gate with test enable                       ``ICGx2_ASAP7_75t_L``
    ``tge_synchronizer``          Two-flop synchronizer                             Two flops per bit
    ``tge_reset_synchronizer``    Asynchronous assertion, synchronous release       Two flops with asynchronous reset

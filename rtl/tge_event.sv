@@ -338,7 +338,10 @@ module tge_event #(
     .gated_clk  (clock_state)
   );
 
-  tge_sram_256x128 u_state (
+  tge_sram #(
+    .DEPTH(256),
+    .WIDTH(128)
+  ) u_state (
     .clk         (clock_state),
     .enable      (state_enable),
     .write_enable(access_state ? access_write : state_write),
@@ -546,7 +549,10 @@ module tge_event #(
       .gated_clk  (clock_table[unit])
     );
 
-    tge_sram_256x64 u_table (
+    tge_sram #(
+      .DEPTH(256),
+      .WIDTH(64)
+    ) u_table (
       .clk         (clock_table[unit]),
       .enable      (access_table[unit] | pop_s3),
       .write_enable(access_table[unit] & access_write),

@@ -178,6 +178,10 @@ module tge_heap_level #(
     assign minimum_hit = minimum_valid_q & (minimum_address_q == read_address_q);
     assign sibling_data = {minimum_hit ? minimum_bit : stored_data[WORD_BITS-1], stored_data[WORD_BITS-2:0]};
   end else begin : g_regfile
+    // Level 5 fills a 46-bit macro. Levels 6 and 7 take 64-bit macros and
+    // write the spare bits as zero.
+    localparam int MACRO_BITS = (LEVEL == 5) ? 46 : 64;
+
     logic                    held_valid_q;
     logic [ADDRESS_BITS-1:0] held_address_q;
     logic [WORD_BITS-1:0]    held_data_q;
@@ -191,6 +195,7 @@ module tge_heap_level #(
     logic                    macro_write_enable;
     logic [ADDRESS_BITS-1:0] macro_write_address;
     logic [WORD_BITS-1:0]    macro_write_data;
+    logic [MACRO_BITS-1:0]   macro_read_data;
     logic                    held_hit;
     logic                    last_hit;
 
@@ -229,45 +234,20 @@ module tge_heap_level #(
     assign macro_write_address = clear_active_q ? clear_address[ADDRESS_BITS-1:0] : held_address_q;
     assign macro_write_data = clear_active_q ? '0 : held_data;
 
-    if (LEVEL == 5) begin : g_32x46
-      tge_regfile_32x46 u_regfile (
-        .clk          (level_clk),
-        .read_enable  (read_enable),
-        .read_address (read_address),
-        .read_data    (stored_data),
-        .write_enable (macro_write_enable),
-        .write_address(macro_write_address),
-        .write_data   (macro_write_data)
-      );
-    end else if (LEVEL == 6) begin : g_64x64
-      logic [63:0] macro_read_data;
+    tge_regfile #(
+      .DEPTH(NODES),
+      .WIDTH(MACRO_BITS)
+    ) u_regfile (
+      .clk          (level_clk),
+      .read_enable  (read_enable),
+      .read_address (read_address),
+      .read_data    (macro_read_data),
+      .write_enable (macro_write_enable),
+      .write_address(macro_write_address),
+      .write_data   (MACRO_BITS'(macro_write_data))
+    );
 
-      tge_regfile_64x64 u_regfile (
-        .clk          (level_clk),
-        .read_enable  (read_enable),
-        .read_address (read_address),
-        .read_data    (macro_read_data),
-        .write_enable (macro_write_enable),
-        .write_address(macro_write_address),
-        .write_data   ({{(64-WORD_BITS){1'b0}}, macro_write_data})
-      );
-
-      assign stored_data = macro_read_data[WORD_BITS-1:0];
-    end else begin : g_128x64
-      logic [63:0] macro_read_data;
-
-      tge_regfile_128x64 u_regfile (
-        .clk          (level_clk),
-        .read_enable  (read_enable),
-        .read_address (read_address),
-        .read_data    (macro_read_data),
-        .write_enable (macro_write_enable),
-        .write_address(macro_write_address),
-        .write_data   ({{(64-WORD_BITS){1'b0}}, macro_write_data})
-      );
-
-      assign stored_data = macro_read_data[WORD_BITS-1:0];
-    end
+    assign stored_data = macro_read_data[WORD_BITS-1:0];
 
     // Writes of this level are decided in the cycles that return path reads,
     // so a sibling read meets the held write and a path read the last one.

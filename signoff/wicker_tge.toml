@@ -19,23 +19,23 @@ gds   = "build/final/wicker_tge.gds"
 # ----------------------------------------------------------------------------
 [[macro]]
 name  = "fakeram_256x128"
-model = ["sim/fakeram_256x128.v"]
+model = ["sim/fakeram_256x128.v", "sim/fake_ram_model.v"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
+model = ["sim/fakeram_256x64.v", "sim/fake_ram_model.v"]
 
 [[macro]]
 name  = "fakeregfile_32x46"
-model = ["sim/fakeregfile_32x46.v"]
+model = ["sim/fakeregfile_32x46.v", "sim/fake_regfile_model.v"]
 
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.v"]
+model = ["sim/fakeregfile_64x64.v", "sim/fake_regfile_model.v"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.v"]
+model = ["sim/fakeregfile_128x64.v", "sim/fake_regfile_model.v"]
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -56,3 +56,26 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location in the layout flow; the RTL declares the ports and ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions, code that no port sequence reaches
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "tge_control"
+text   = ["if (heap_clearing) begin"]
+reason = "CLEAR_RISE lasts one sequencer cycle, in which the registered heap_clear_start holds heap_clearing high. The heap and sequencer clocks are gated by copies of the same registered advance, so the heap has set its clear flag by the next sequencer edge."
+
+[[coverage.exclude]]
+module = "tge_control"
+text   = ["default: begin"]
+reason = "The sequencer state resets to STOPPED and every transition names one of the ten declared states."
+
+[[coverage.exclude]]
+module = "tge_event"
+text   = ["default: access_word = 128'd0;"]
+reason = "The access target is 0 for a state word, 1 to 3 for tables 0 to 2 and 4 to 6 for generators 0 to 2. Table 3 and generator 3 are taken as NOP before an access starts, so target 7 is never loaded."
+
+[[coverage.exclude]]
+module = "tge_ring_crossing"
+text   = ["default: begin"]
+reason = "The ring side loads the held word only with the header, data or overrun code and toggles only with such a load, so the crossing never takes a word of code 0."

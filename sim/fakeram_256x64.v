@@ -1,34 +1,26 @@
 // ============================================================================
-// fakeram_256x64.v : behavioural model of the fakeram_256x64 macro
+// fakeram_256x64.v : model of the fakeram_256x64 macro
 // ============================================================================
 
-// The platform's view ORs the write data into the old word, so simulation
-// uses this model with a plain write and the old word on rd_out.
 module fakeram_256x64 (
-  rd_out,
-  addr_in,
-  we_in,
-  wd_in,
-  clk,
-  ce_in
+  output wire [63:0] rd_out,
+  input  wire [7:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
 );
 
-  output reg [63:0]  rd_out;
-  input      [7:0]   addr_in;
-  input              we_in;
-  input      [63:0]  wd_in;
-  input              clk;
-  input              ce_in;
-
-  reg [63:0] mem [0:255];
-
-  always @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        mem[addr_in] <= wd_in;
-      end
-      rd_out <= mem[addr_in];
-    end
-  end
+  fake_ram_model #(
+    .DEPTH(256),
+    .WIDTH(64)
+  ) u_model (
+    .rd_out (rd_out),
+    .addr_in(addr_in),
+    .we_in  (we_in),
+    .wd_in  (wd_in),
+    .clk    (clk),
+    .ce_in  (ce_in)
+  );
 
 endmodule

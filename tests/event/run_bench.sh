@@ -20,6 +20,7 @@ verilator --binary --timing --assert -j 4 \
   --Mdir "$out_dir/obj" -o tb_event \
   "$repo/tests/event/tb_event.sv" \
   "$repo/tests/event/ICGx2_ASAP7_75t_L.sv" \
+  "$repo/sim/fake_ram_model.v" \
   "$repo/sim/fakeram_256x128.v" \
   "$repo/sim/fakeram_256x64.v" \
   "$repo"/rtl/tge_event.sv \
@@ -29,8 +30,7 @@ verilator --binary --timing --assert -j 4 \
   "$repo"/rtl/tge_gap_scaler.sv \
   "$repo"/rtl/tge_csa_tree.sv \
   "$repo"/rtl/tge_adder.sv \
-  "$repo"/rtl/tge_sram_256x128.sv \
-  "$repo"/rtl/tge_sram_256x64.sv \
+  "$repo"/rtl/tge_sram.sv \
   "$repo"/rtl/tge_clock_gate.sv \
   > "$out_dir/build.log" 2>&1 || { tail -40 "$out_dir/build.log"; exit 1; }
 

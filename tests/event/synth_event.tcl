@@ -55,8 +55,7 @@ set sources {
   rtl/tge_gap_scaler.sv
   rtl/tge_csa_tree.sv
   rtl/tge_adder.sv
-  rtl/tge_sram_256x128.sv
-  rtl/tge_sram_256x64.sv
+  rtl/tge_sram.sv
   rtl/tge_clock_gate.sv
 }
 

@@ -13,12 +13,11 @@ RTL := $(ROOT)/rtl/tge_heap_order.sv \
        $(ROOT)/rtl/tge_heap_park.sv \
        $(ROOT)/rtl/tge_heap_gate.sv \
        $(ROOT)/rtl/tge_heap.sv \
-       $(ROOT)/rtl/tge_regfile_32x46.sv \
-       $(ROOT)/rtl/tge_regfile_64x64.sv \
-       $(ROOT)/rtl/tge_regfile_128x64.sv \
+       $(ROOT)/rtl/tge_regfile.sv \
        $(ROOT)/rtl/tge_clock_gate.sv
 
-MODELS := $(ROOT)/sim/fakeregfile_32x46.v \
+MODELS := $(ROOT)/sim/fake_regfile_model.v \
+          $(ROOT)/sim/fakeregfile_32x46.v \
           $(ROOT)/sim/fakeregfile_64x64.v \
           $(ROOT)/sim/fakeregfile_128x64.v \
           $(CURDIR)/ICGx2_ASAP7_75t_L.sv

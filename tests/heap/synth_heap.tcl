@@ -17,7 +17,7 @@ read_liberty -lib $scratch/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 set sources {}
 foreach name {tge_heap_order tge_heap_level tge_heap_step tge_heap_park tge_heap_gate tge_heap
-              tge_regfile_32x46 tge_regfile_64x64 tge_regfile_128x64 tge_clock_gate} {
+              tge_regfile tge_clock_gate} {
   lappend sources $root/rtl/$name.sv
 }
 read_slang --ignore-assertions --top tge_heap {*}$sources

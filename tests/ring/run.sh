@@ -18,6 +18,7 @@ verilator --binary --timing --assert -j 4 --timescale 1ns/1fs --sched-zero-delay
   --Mdir "$build" -o tb_ring \
   "$rtl/tge_synchronizer.sv" \
   "$rtl/tge_reset_synchronizer.sv" \
+  "$rtl/tge_command_pkg.sv" \
   "$rtl/tge_ring.sv" \
   "$rtl/tge_ring_crossing.sv" \
   "$here/stub_engine.sv" \
