@@ -20,8 +20,8 @@ YOSYS    = yosys -q -c
 # A clean clone has no build link, so the folder is then made in place.
 BUILD_MADE := $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
 
-.PHONY: all synth scan floorplan macros pins taps pdn global place reports
-all: reports
+.PHONY: all synth scan floorplan macros pins taps pdn global place reports stitch cts grt drt final views gds
+all: gds views
 
 # ----------------------------------------------------------------------------
 # Content hashes
@@ -96,13 +96,18 @@ COMMON = $(call hashes,flow/load.tcl constraints/$(DESIGN).func.sdc /opt/signoff
 
 openroad_settings  = DESIGN THREADS VT_FLAVOURS MACROS REPAIR_DONT_USE
 scan_settings      = $(openroad_settings) SCAN_ENABLE_PORT TIE_LOW TIE_HIGH UNIT_PREFIXES
-floorplan_settings = $(openroad_settings) CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE
+floorplan_settings = $(openroad_settings) CORE_UTILIZATION CORE_WIDTH CORE_HEIGHT DIE_WIDTH DIE_HEIGHT SITE
 macros_settings    = $(openroad_settings) MACRO_HALO BUS_BAND MIN_CHANNEL SOUTH_BAND FIFO_CHANNEL PAIR_GAP TABLE_GAP TABLE_LENGTH TABLE_BURST
 pins_settings      = $(openroad_settings) PIN_LAYERS_NORTH PIN_LAYERS_SIDE PIN_LAYERS_SOUTH PIN_PITCH
 taps_settings      = $(openroad_settings) TAP_CELL TAP_DISTANCE MACRO_HALO MIN_CHANNEL
 pdn_settings       = $(openroad_settings) BUMP_PITCH BUMP_OFFSET_X BUMP_OFFSET_Y MACRO_HALO
 global_settings    = $(openroad_settings) SCAN_ENABLE_PORT PLACE_DENSITY CELL_PADDING MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT
 place_settings     = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT SETUP_MARGIN MAX_FANOUT TREE_BUFFER
+stitch_settings    = $(openroad_settings) SCAN_ENABLE_PORT SCAN_CORE_CHAINS SCAN_PORT_BUFFER MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT
+cts_settings       = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT SETUP_MARGIN CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT
+grt_settings       = $(cts_settings)
+drt_settings       = $(openroad_settings) MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
+finish_settings    = $(openroad_settings) RCX_RULES
 reports_settings   = $(openroad_settings) MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT UNIT_PREFIXES
 
 SCAN_OUT      = $(BUILD)/scan/$(DESIGN).odb
@@ -114,6 +119,13 @@ PDN_OUT       = $(BUILD)/pdn/$(DESIGN).odb
 GLOBAL_OUT    = $(BUILD)/place/$(DESIGN).global.odb
 PLACE_OUT     = $(BUILD)/place/$(DESIGN).odb
 REPORTS_OUT   = $(BUILD)/place/reports/summary.rpt
+STITCH_OUT    = $(BUILD)/stitch/$(DESIGN).odb
+CTS_OUT       = $(BUILD)/cts/$(DESIGN).odb
+GRT_OUT       = $(BUILD)/grt/$(DESIGN).odb
+DRT_OUT       = $(BUILD)/drt/$(DESIGN).odb
+FINAL_OUT     = $(BUILD)/final/$(DESIGN).odb
+GDS_OUT       = $(BUILD)/final/$(DESIGN).gds
+VIEWS_OUT     = $(foreach corner,ss ff,$(BUILD)/final/$(DESIGN)_$(corner).lib)
 
 scan: $(SCAN_OUT)
 $(SCAN_OUT): $(call hashes,$(SYNTH_OUT) flow/scan.tcl) $(COMMON) $(BUILD)/settings/scan.env | $(LIBS)
@@ -147,9 +159,54 @@ place: $(PLACE_OUT)
 $(PLACE_OUT): $(call hashes,$(GLOBAL_OUT) flow/place.tcl) $(COMMON) $(BUILD)/settings/place.env | $(LIBS)
 	$(call run,place,place,$(OPENROAD) $(FLOW_DIR)/place.tcl)
 
+stitch: $(STITCH_OUT)
+$(STITCH_OUT): $(call hashes,$(PLACE_OUT) flow/stitch.tcl) $(COMMON) $(BUILD)/settings/stitch.env | $(LIBS)
+	$(call run,stitch,stitch,$(OPENROAD) $(FLOW_DIR)/stitch.tcl)
+
+cts: $(CTS_OUT)
+$(CTS_OUT): $(call hashes,$(STITCH_OUT) flow/cts.tcl) $(COMMON) $(BUILD)/settings/cts.env | $(LIBS)
+	$(call run,cts,cts,$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+
+grt: $(GRT_OUT)
+$(GRT_OUT): $(call hashes,$(CTS_OUT) flow/global_route.tcl) $(COMMON) $(BUILD)/settings/grt.env | $(LIBS)
+	$(call run,grt,grt,$(OPENROAD) $(FLOW_DIR)/global_route.tcl)
+
+drt: $(DRT_OUT)
+$(DRT_OUT): $(call hashes,$(GRT_OUT) flow/detail_route.tcl) $(COMMON) $(BUILD)/settings/drt.env | $(LIBS)
+	$(call run,drt,drt,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
+
+final: $(FINAL_OUT)
+$(FINAL_OUT): $(call hashes,$(DRT_OUT) flow/finish.tcl) $(COMMON) $(BUILD)/settings/finish.env | $(LIBS)
+	$(call run,finish,final,$(OPENROAD) $(FLOW_DIR)/finish.tcl)
+
+# Each corner's view in a session of its own
+views: $(VIEWS_OUT)
+$(BUILD)/final/$(DESIGN)_%.lib: $(call hashes,$(FINAL_OUT) flow/view.tcl) | $(LIBS)
+	$(call run,view_$*,final,env VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) $(FLOW_DIR)/view.tcl)
+
+gds: $(GDS_OUT)
+$(GDS_OUT): $(call hashes,$(FINAL_OUT) flow/stream.py)
+	$(call run,stream,final,$(PYTHON_EXE) $(FLOW_DIR)/stream.py $(TECHNOLOGY_LYT) $(BUILD)/final/$(DESIGN).def $@ $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS))
+
 reports: $(REPORTS_OUT)
 $(REPORTS_OUT): $(call hashes,$(PLACE_OUT) flow/reports.tcl) $(COMMON) $(BUILD)/settings/reports.env | $(LIBS)
 	$(call run,reports,place/reports,$(OPENROAD) $(FLOW_DIR)/reports.tcl)
+
+# The sign-off power sources, from the bump sites over the grid. The file is
+# committed, so this runs only when the grid changes.
+.PHONY: bumps
+bumps: $(PDN_OUT)
+	PDN_ODB=$(PDN_OUT) BUMPS_TOML=signoff/$(DESIGN).bumps.toml $(OPENROAD) $(FLOW_DIR)/bumps.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The sign-off command on the final layout, then the project's own checks.
+# A sign-off verdict of FAIL or a failed own check fails the target.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff
+signoff: $(GDS_OUT) $(VIEWS_OUT)
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) checks/signoff.sh
 
 # ----------------------------------------------------------------------------
 # Checks

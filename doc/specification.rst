@@ -439,16 +439,24 @@ are never shorter than 16 ``clk`` cycles.
 ================
 
 Full scan uses SDFH flops in 16 chains, which are stitched by placement in
-the layout flow. The chains are listed below with estimated lengths.
+the layout flow after detailed placement. The ``clk`` flops are cut into 15
+stripes of equal count from west to east. Each chain climbs the west half of
+its stripe from the scan ports on the south edge and returns down the east
+half. Chain 15 joins the ``ring_clk`` flops nearest first from its scan
+input. A chain whose last flop would be a synchronizer's first stage has its
+last two flops swapped. The chains as built are listed below.
 
 .. table:: Scan chains
 
    ==========  ============  ==================
    Chains      Clock         Flops per chain
    ==========  ============  ==================
-   0 to 14     ``clk``       about 505, balanced
-   15          ``ring_clk``  about 110
+   0 to 14     ``clk``       640 or 641
+   15          ``ring_clk``  112
    ==========  ============  ==================
+
+Each scan port has a buffer at its pin. The scan-input ties that held the
+inputs low until stitching are removed with it.
 
 The SDFH cells have only an inverted output (QN), and each scan input is
 driven from the previous QN. A chain therefore inverts its data at every
@@ -458,7 +466,7 @@ flops have no asynchronous reset. Clock gates take ``scan_en`` on their test
 enable, so every gated register shifts.
 
 In the shift mode both clocks run at 100 MHz and every port has a 4 ns input
-and output budget. A chain of 505 flops loads in about 5 us.
+and output budget. A chain of 641 flops loads in about 6.4 us.
 
 10. Floorplan and power
 =======================
@@ -467,10 +475,14 @@ and output budget. A chain of 505 flops loads in about 5 us.
 ------------
 
 The core is a 3:2 rectangle, long side east-west, sized at 54% starting
-utilization and fixed at RTL freeze. With an estimated 6,600 um2 of standard
-cells, scan flops included, and 4,128 um2 of macros, the core area is
-(6,600 + 4,128) / 0.54 = 19,870 um2, which gives 172.6 x 115.1 um. The
-outline is recomputed from the first synthesized area.
+utilization and fixed at the RTL freeze. The trial netlist held 8,137 um2 of
+standard cells with scan flops, tie cells aside, and 4,128 um2 of macros, so
+the core needs (8,137 + 4,128) / 0.54 = 22,713 um2. On whole rows in groups
+of eight, where rows and M4 tracks meet, this gives 456 rows and a core of
+184.68 x 123.12 um (22,738 um2). The die is 189.00 x 126.00 um (23,814 um2),
+also 3:2, with margins of 2.16 um east and west and 1.44 um north and south.
+Both margins are whole M4 tracks, so the rows and tracks still meet at the
+core edges.
 
 10.2 Arrangement
 ----------------

@@ -96,6 +96,11 @@ set aspect [expr {$width / $height}]
 if {abs($aspect - $::env(CORE_ASPECT)) > 0.01} {
   fail [format "core is %.2f x %.2f um, aspect %.3f, not %s" $width $height $aspect $::env(CORE_ASPECT)]
 }
+set die_width  [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height [um [expr {[$die yMax] - [$die yMin]}]]
+if {abs($die_width / $die_height - $::env(CORE_ASPECT)) > 0.01} {
+  fail [format "die is %.2f x %.2f um, aspect %.3f, not %s" $die_width $die_height [expr {$die_width / $die_height}] $::env(CORE_ASPECT)]
+}
 
 set cell_area  0.0
 set macro_area 0.0

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : core outline from the scan netlist's area
+# floorplan.tcl : die and core outline, rows and tracks
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -14,9 +14,8 @@ set dbu   [$tech getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Core size
 # ----------------------------------------------------------------------------
-# The core holds cells and macros at the set utilization, as a rectangle
-# whose width is CORE_ASPECT times its height, on whole rows and sites.
-# Tie cells are left out, since the scan chains replace most of them.
+# Cell and macro area at the starting utilization, for the log. Tie cells
+# are left out, since the scan chains replace most of them.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,20 +34,24 @@ foreach inst [$block getInsts] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area  [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-# Rows come in groups of eight (2.16 um), where rows and M4 tracks meet, so
-# a macro flush with the north edge keeps its pins on tracks.
-set rows       [expr {8 * int(round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height / 8))}]
-set height     [expr {$rows * $row_height}]
-set sites      [expr {int(ceil($height * $::env(CORE_ASPECT) / $site_width))}]
-set width      [expr {$sites * $site_width}]
+utl::info FLW 20 [format "cells %.1f um2, macros %.1f um2, %.1f um2 of core at %.0f%%" \
+  $cell_area $macro_area $core_area [expr {100 * $::env(CORE_UTILIZATION)}]]
 
-set margin $::env(CORE_MARGIN)
-set die_width  [expr {$width + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin}]
-
-utl::info FLW 20 [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
-utl::info FLW 21 [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
-  $width $height $rows $die_width $die_height]
+# The outline was sized from the trial netlist at the starting utilization
+# and is fixed since the RTL freeze. The core keeps whole rows and sites,
+# and the die is 3:2 as well, so its margins differ by side.
+set width      $::env(CORE_WIDTH)
+set height     $::env(CORE_HEIGHT)
+set die_width  $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set margin_x   [expr {($die_width - $width) / 2}]
+set margin_y   [expr {($die_height - $height) / 2}]
+set rows       [expr {round($height / $row_height)}]
+if {abs($rows * $row_height - $height) > 1e-6 || abs(round($width / $site_width) * $site_width - $width) > 1e-6} {
+  utl::error FLW 22 "core $width x $height um is not whole rows and sites"
+}
+utl::info FLW 21 [format "core %.3f x %.3f um (%d rows, %.1f%% of it needed), die %.3f x %.3f um" \
+  $width $height $rows [expr {100 * $core_area / ($width * $height)}] $die_width $die_height]
 
 # ----------------------------------------------------------------------------
 # Outline, rows and tracks
@@ -56,7 +59,7 @@ utl::info FLW 21 [format "core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
 initialize_floorplan \
   -site      $::env(SITE) \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 

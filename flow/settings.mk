@@ -53,14 +53,21 @@ export TIE_LOW        = TIELOx1_ASAP7_75t_L L
 # Scan replacement
 # ----------------------------------------------------------------------------
 export SCAN_ENABLE_PORT = scan_en
+export SCAN_CORE_CHAINS = 15
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export UNIT_PREFIXES    = u_heap u_event u_output u_control u_ring u_crossing u_pbus u_core_reset u_ring_reset u_core_reset_in_ring u_ring_reset_in_core
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Sized at 54% from the trial netlist (cells and macros 12,265 um2), 3:2 on
+# whole rows, and fixed at the RTL freeze.
 export CORE_UTILIZATION = 0.54
 export CORE_ASPECT      = 1.5
-export CORE_MARGIN      = 2.16
+export CORE_WIDTH       = 184.68
+export CORE_HEIGHT      = 123.12
+export DIE_WIDTH        = 189.00
+export DIE_HEIGHT       = 126.00
 export SITE             = asap7sc7p5t
 
 # ----------------------------------------------------------------------------
@@ -111,3 +118,28 @@ export CELL_PADDING     = 0
 export SETUP_MARGIN     = 20
 export MAX_FANOUT       = 24
 export TREE_BUFFER      = BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+export CLOCK_WIRE_LAYER     = M5
+export CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 16
+export CTS_CLUSTER_DIAMETER = 30
+export HOLD_CELLS           = */HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R
+export HOLD_MARGIN          = 10
+export HOLD_BUFFER_PERCENT  = 30
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+export ROUTE_ITERATIONS = 64
+export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Extraction and views
+# ----------------------------------------------------------------------------
+export RCX_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules
+export TECHNOLOGY_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS       = $(foreach vt,$(patsubst %VT,%,$(VT_FLAVOURS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
