@@ -51,7 +51,9 @@
       "+test=min_gap_saturated",
       "+test=event_arithmetic",
       "+test=reset_in_traffic",
-      "+test=reset_crossing"
+      "+test=reset_crossing",
+      "+test=start_race",
+      "+test=range_and_cut"
     ]
   },
   "spec": "doc/specification.rst",

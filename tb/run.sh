@@ -21,6 +21,8 @@ all_tests=(
   event_arithmetic
   reset_in_traffic
   reset_crossing
+  start_race
+  range_and_cut
 )
 
 # ----------------------------------------------------------------------------

@@ -21,6 +21,8 @@ function automatic void select_test_settings();
     "event_arithmetic":   begin watchdog_ns = 130000.0; end
     "reset_in_traffic":   begin ring_period_ns = 10.0; watchdog_ns = 90000.0; end
     "reset_crossing":     begin watchdog_ns = 150000.0; end
+    "start_race":         begin watchdog_ns = 150000.0; end
+    "range_and_cut":      begin ring_period_ns = 10.0; watchdog_ns = 100000.0; end
     default:              begin end
   endcase
 endfunction
@@ -37,6 +39,8 @@ task automatic run_test();
     "event_arithmetic":   test_event_arithmetic();
     "reset_in_traffic":   test_reset_in_traffic();
     "reset_crossing":     test_reset_crossing();
+    "start_race":         test_start_race();
+    "range_and_cut":      test_range_and_cut();
     default:              bench_fail($sformatf("unknown test '%s'", test_name));
   endcase
 endtask
@@ -1108,4 +1112,188 @@ task automatic test_reset_crossing();
     if (status[STATUS_RUN]) bench_fail("data word after a ring reset taken as a start");
     read_state(17, word);
   end
+endtask
+
+// ============================================================================
+// start_race
+// ============================================================================
+
+// The release follows a ring_clk edge by a chosen number of clk cycles. A
+// start written during the clear after rst_n keeps to the clear, so this
+// places the whole start against later ring commands to one clk cycle.
+task automatic reset_stopped_engine(int shift);
+  assert_core_reset();
+  #(core_reset_minimum_ns());
+  @(negedge ring_clk);
+  repeat (shift) @(negedge clk);
+  release_core_reset();
+  while (core_state != 1) @(posedge ring_clk);
+endtask
+
+task automatic start_then_stop(input int gap, input int shift, output longint pops);
+  longint count;
+  reset_stopped_engine(shift);
+  count = descriptors;
+  write_control(1'b1);
+  ring_send({header(CMD_CONTROL_WRITE, 16'(random_word())), 32'h0000_0000}, gap);
+  wait_stopped();
+  pops = descriptors - count;
+  expect_status_bit(STATUS_STALE, 1'b0, "stale after a stop during the start");
+endtask
+
+task automatic test_start_race();
+  bit [31:0] status;
+  longint    pops;
+  int        low;
+  int        high;
+  int        middle;
+  int        stopped_early;
+  int        stopped_late;
+
+  power_on();
+  ready_mode = READY_HIGH;
+  configure_standard(24);
+
+  phase("start written while the heap clears after rst_n");
+  reset_stopped_engine(0);
+  write_control(1'b1);
+  read_status(status);
+  if (status !== 32'h0000_0039) bench_fail($sformatf("status %h during the clear after a start, expected 00000039", status));
+  wait_running();
+  wait_descriptors(300);
+  stop_engine();
+
+  // Pops begin about 1,170 clk cycles after rst_n. The search finds the
+  // latest stop that still leaves the start without a pop, and the sweep
+  // then moves that stop across the first pop one clk cycle at a time.
+  phase("stop written as the start after rst_n ends");
+  low  = 200;
+  high = 360;
+  start_then_stop(low, 0, pops);
+  if (pops != 0) bench_fail($sformatf("%0d descriptors after a stop early in the start", pops));
+  start_then_stop(high, 0, pops);
+  if (pops == 0) bench_fail("no descriptor before a stop long after the start");
+  while (high - low > 1) begin
+    middle = (low + high) / 2;
+    start_then_stop(middle, 0, pops);
+    if (pops == 0) low = middle;
+    else high = middle;
+  end
+  $display("latest stop without a pop %0d ring cycles after the start", low);
+
+  stopped_early = 0;
+  stopped_late  = 0;
+  for (int shift = 0; shift < 10; shift++) begin
+    for (int gap = low; gap <= low + 1; gap++) begin
+      start_then_stop(gap, shift, pops);
+      if (pops == 0) stopped_early++;
+      else stopped_late++;
+    end
+  end
+  $display("%0d stops without a pop and %0d after the first pop", stopped_early, stopped_late);
+  if (stopped_early == 0 || stopped_late == 0) bench_fail("the sweep did not cross the first pop");
+
+  phase("resume the queue left by the last stop");
+  start_engine();
+  wait_descriptors(300);
+  stop_engine();
+endtask
+
+// ============================================================================
+// range_and_cut
+// ============================================================================
+
+// Stream 3 is the first active stream, so its time is the reference
+task automatic range_case(bit [47:0] reference, bit [47:0] other, bit refused);
+  longint count;
+  write_state(3, make_state(reference, random_word(), 16'h0100, 0, 0, 0, 0, 16'(random_range(0, 5)), 1'b1));
+  write_state(200, make_state(other, random_word(), 16'h0100, 0, 0, 0, 0, 16'(random_range(0, 5)), 1'b1));
+  count = descriptors;
+  start_engine(refused);
+  expect_status_bit(STATUS_RANGE_REFUSED, refused, "range_refused");
+  if (refused) begin
+    expect_status_bit(STATUS_STALE, 1'b1, "stale after a refusal");
+    if (descriptors != count) bench_fail("descriptor after a refused start");
+    write_control(1'b0, 1'b1);
+  end
+  else begin
+    wait_descriptors(40);
+    stop_engine();
+  end
+endtask
+
+task automatic test_range_and_cut();
+  bit [47:0]  base;
+  bit [127:0] old_word;
+  bit [127:0] new_word;
+  bit [127:0] word;
+  bit [95:0]  seed_value;
+
+  power_on();
+  ready_mode = READY_HIGH;
+  load_random_seeds();
+  load_standard_profiles();
+  set_inactive_from(0);
+  load_states();
+
+  phase("offsets beyond 35 bits from the first active stream");
+  base = 48'(random64());
+  range_case(base, base + (48'd1 << 35) + 48'(random_range(0, 1 << 20)), 1'b1);
+  range_case(base, base - (48'd1 << 35) - 48'(random_range(0, 1 << 20)), 1'b1);
+  range_case(base, base + (48'd1 << 47), 1'b1);
+  range_case(base, base - (48'd1 << 40), 1'b1);
+
+  phase("spreads inside 2^34, across the 2^48 wrap and below the reference");
+  range_case(48'hFFFF_FFFF_FFFF - 48'd1000 - 48'(random_range(0, 1 << 10)), 48'd500, 1'b0);
+  range_case(base, base - (48'd1 << 34) + 48'd1, 1'b0);
+
+  // The ring side takes a header one ring_clk edge after sampling it, so a
+  // reset from 1.6 cycles after the drive cuts a taken packet, and an
+  // earlier one refuses the header. The last words of a cut READBACK reach
+  // the crossing after the release. Its placeholders are zero and the
+  // read-back is left invalid, so its words return as zero either way.
+  phase("packets cut by a minimum rst_n");
+  for (int step = 0; step < 9; step++) begin
+    old_word = model.state[17];
+    new_word = ~old_word;
+    new_word[124] = 1'b0;
+    if (step % 3 == 2) begin
+      assert_core_reset();
+      #(core_reset_minimum_ns());
+      release_core_reset();
+      wait_core_released();
+    end
+    ring_idle(10);
+    fork
+      begin
+        case (step % 3)
+          0: ring_send({header(CMD_STATE_WRITE, 16'd17), new_word[31:0], new_word[63:32], new_word[95:64], new_word[127:96]});
+          1: ring_send({header(CMD_SEED_WRITE, 16'(step % 4)), random_word() | 32'h2, random_word() | 32'h8, random_word() | 32'h10});
+          default: ring_send({header(CMD_READBACK, 16'h0000), 32'h0, 32'h0, 32'h0, 32'h0, 32'h0});
+        endcase
+      end
+      begin
+        @(negedge ring_clk);
+        #((1.2 + 0.1 * step) * ring_period_ns);
+        assert_core_reset();
+        #(core_reset_minimum_ns());
+        release_core_reset();
+      end
+    join
+    ring_idle(4);
+    wait_core_settled();
+    read_state(17, word);
+    if (word !== old_word) bench_fail($sformatf("state word 17 changed by a write cut by rst_n (step %0d)", step));
+    for (int g = 0; g < TABLES; g++) begin
+      read_seed(g, seed_value);
+      if (seed_value !== {32'h9ABC + 32'h1111 * g, 32'h5678 + 32'h1111 * g, 32'h1234 + 32'h1111 * g}) begin
+        bench_fail($sformatf("generator %0d is not at its reset seed after a cut write (step %0d)", g, step));
+      end
+    end
+  end
+
+  phase("start after the cut writes");
+  start_engine();
+  wait_descriptors(100);
+  stop_engine();
 endtask

@@ -32,6 +32,7 @@ mkdir -p build/ci
 # Specification and testbench
 step lock_design_bench signoff run signoff/wicker_tge.toml --only lock,design,bench -j "$jobs" --out build/ci/signoff_bench
 step mutants           signoff run signoff/wicker_tge.toml --only mutants -j "$jobs" --out build/ci/signoff_mutants
+step coverage          signoff run signoff/wicker_tge.toml --only coverage -j "$jobs" --out build/ci/signoff_coverage
 step unit_tests        tests/units.sh
 step documents         tests/doc_check.sh
 
