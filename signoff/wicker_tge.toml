@@ -96,3 +96,54 @@ reason = "The access target is 0 for a state word, 1 to 3 for tables 0 to 2 and 
 module = "tge_ring_crossing"
 text   = ["default: begin"]
 reason = "The ring side loads the held word only with the header, data or overrun code and toggles only with such a load, so the crossing never takes a word of code 0."
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["desc_data[102]", "desc_data[103]"]
+reason = "the descriptor's stream field is 10 bits wide and zero-extended from the 8-bit index of 256 streams (Interface Specification, descriptor format)"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+# Resets assert asynchronously and release through two flops of each
+# receiving clock.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage*_reg", "u_core_reset_in_ring.stage*_reg"]
+modes  = ["func"]
+reason = "core reset, synchronized to clk and to ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage*_reg", "u_ring_reset_in_core.stage*_reg"]
+modes  = ["func"]
+reason = "ring reset, synchronized to ring_clk and to clk"
+
+# Word transfer, ring_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.word_toggle_reg"]
+reason = "the toggle of each held word, two flops in clk (u_crossing.u_toggle_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.word_held[*]_reg"]
+reason = "the held word changes only with its toggle and is stable for a full ring_clk cycle after it, and clk takes it only on a synchronized toggle edge"
+
+# Read-back, clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_crossing.readback_valid_reg"]
+to     = ["u_ring.u_readback_sync.stage1_reg"]
+reason = "the read-back valid bit, two flops in ring_clk (u_ring.u_readback_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_crossing.readback_valid_reg", "u_crossing.readback_data[*]_reg", "u_crossing.tag_address[*]_reg", "u_crossing.tag_command[*]_reg"]
+to     = ["u_ring.out_data[*]_reg"]
+reason = "the read-back words change only while the synchronized valid bit is clear, and the ring substitutes them only while it is set"
