@@ -104,7 +104,7 @@ pdn_settings       = $(openroad_settings) BUMP_PITCH BUMP_OFFSET_X BUMP_OFFSET_Y
 global_settings    = $(openroad_settings) SCAN_ENABLE_PORT PLACE_DENSITY CELL_PADDING MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT
 place_settings     = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT SETUP_MARGIN MAX_FANOUT TREE_BUFFER
 stitch_settings    = $(openroad_settings) SCAN_ENABLE_PORT SCAN_CORE_CHAINS SCAN_PORT_BUFFER MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT
-cts_settings       = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT SETUP_MARGIN CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT
+cts_settings       = $(openroad_settings) SCAN_ENABLE_PORT SCAN_CORE_CHAINS MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT SETUP_MARGIN CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT
 grt_settings       = $(cts_settings)
 drt_settings       = $(openroad_settings) MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
 finish_settings    = $(openroad_settings) RCX_RULES
@@ -234,11 +234,9 @@ check-floorplan-negative: $(CHECK_ODB)
 	grep "FLW-00[67]" $$log
 
 # ----------------------------------------------------------------------------
-# Picture of the placed design for the README
+# Pictures of the final layout for the README
 # ----------------------------------------------------------------------------
 .PHONY: picture
-picture: $(PLACE_OUT)
-	@mkdir -p $(BUILD)/picture
-	echo "read_db $(PLACE_OUT); write_def $(BUILD)/picture/$(DESIGN).def" > $(BUILD)/picture/def.tcl
-	$(OPENROAD) $(BUILD)/picture/def.tcl > $(BUILD)/picture/def.log 2>&1
-	$(PYTHON_EXE) flow/picture.py $(BUILD)/picture/$(DESIGN).def $(CELL_LEFS) $(MACRO_LEFS) runs/layout_placed.png
+picture: $(GDS_OUT)
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/final/$(DESIGN).def $(CELL_LEFS) $(MACRO_LEFS) runs/layout_final.png
+	$(PYTHON_EXE) flow/picture_routed.py $(GDS_OUT) $(PLATFORM_DIR)/KLayout/asap7.lyp runs/layout_routed.png

@@ -186,8 +186,8 @@ proc trace_backward {bterm} {
 set bus_failures {}
 set stage_registers {1 {} 2 {}}
 for {set bit 0} {$bit < $bus_width} {incr bit} {
-  set input  [$block findBTerm "pbus_in\\\[$bit\\\]"]
-  set output [$block findBTerm "pbus_out\\\[$bit\\\]"]
+  set input  [$block findBTerm "pbus_in\[$bit\]"]
+  set output [$block findBTerm "pbus_out\[$bit\]"]
   if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
     lappend bus_failures "pbus_in\[$bit\] or pbus_out\[$bit\] is missing or unconnected"
     continue

@@ -47,7 +47,7 @@ rows+=("$(printf '%-20s %-5s %6d s  %s' signoff "$result" $((SECONDS - start)) "
 # ----------------------------------------------------------------------------
 final=$build/final/wicker_tge.v
 check layout     checks/layout.sh
-check scan_shift checks/scan_shift.sh "$final" "$build/stitch/chains.rpt"
+check scan_shift checks/scan_shift.sh "$final" "$build/cts/chains.rpt"
 check four_state checks/four_state.sh "$final"
 
 # Each own check must also fail on a broken input.

@@ -105,6 +105,113 @@ foreach entry $macro_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chain order by clock leaf
+# ----------------------------------------------------------------------------
+# Chains stitched by location cross leaf nets of the tree at almost every
+# flop, and the skew between leaves cost over 3,700 hold buffers on scan
+# inputs in the first full pass. Each chain keeps its flops, which are now
+# grouped by leaf net: groups follow the old order by their mean position
+# and keep it inside, so the route stays about the same.
+# The next scan input or the chain's output buffer from a net, through any
+# buffers that repair put in between
+proc scan_load {net output_pin} {
+  set pending [list $net]
+  set buffers {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$iterm eq $output_pin} {
+        return [list $iterm $buffers]
+      }
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+        return [list $iterm $buffers]
+      }
+      if {[$iterm isInputSignal] && [string match BUF* $master] && [lsearch -exact $buffers $inst] < 0} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  utl::error FLW 102 "no scan input or chain end after [$net getName]"
+}
+
+set report [open $out/chains.rpt w]
+puts $report [format "%-6s %-9s %7s  %-40s %s" Chain Clock Length First Last]
+for {set chain 0} {$chain <= $::env(SCAN_CORE_CHAINS)} {incr chain} {
+  set output_buffer [$block findInst scan_output$chain]
+  set output_pin [$output_buffer findITerm A]
+  set net [[[$block findInst scan_input$chain] findITerm Y] getNet]
+  set chain_input $net
+  set flops {}
+  set path_buffers {}
+  while {1} {
+    lassign [scan_load $net $output_pin] iterm buffers
+    lappend path_buffers {*}$buffers
+    if {$iterm eq $output_pin} {
+      break
+    }
+    lappend flops [$iterm getInst]
+    set net [[[$iterm getInst] findITerm QN] getNet]
+  }
+
+  set groups {}
+  set index 0
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+    incr index
+  }
+  set order {}
+  dict for {leaf members} $groups {
+    set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+    lappend order [list $mean [lmap member $members {lindex $member 1}]]
+  }
+  set flops {}
+  foreach group [lsort -real -index 0 $order] {
+    lappend flops {*}[lindex $group 1]
+  }
+  if {[regexp {_sync\.stage1_reg} [[lindex $flops end] getName]]} {
+    set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+  }
+
+  set data $chain_input
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $data
+    set data [[$inst findITerm QN] getNet]
+  }
+  $output_pin disconnect
+  $output_pin connect $data
+
+  # Buffers left without loads by the new order
+  set removed 1
+  while {$removed} {
+    set removed 0
+    set kept {}
+    foreach inst $path_buffers {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set removed 1
+      } else {
+        lappend kept $inst
+      }
+    }
+    set path_buffers $kept
+  }
+
+  set clock [expr {$chain == $::env(SCAN_CORE_CHAINS) ? "ring_clk" : "clk"}]
+  puts $report [format "%-6d %-9s %7d  %-40s %s" $chain $clock [llength $flops] \
+    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  utl::info FLW 103 "chain $chain: [llength $flops] flops in [dict size $groups] leaf groups"
+}
+close $report
+
+# ----------------------------------------------------------------------------
 # Constraints with the tree
 # ----------------------------------------------------------------------------
 # Port budgets now count from the mean clock arrival at the registers.

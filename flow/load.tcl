@@ -14,8 +14,8 @@ set db     [ord::get_db]
 define_corners ss ff
 
 # The kit's Liberty has timing groups on output pins, and the macro views
-# are read once a corner. The FF view of the RVT SIMPLE cells (the 250407
-# issue) adds an unconditional XOR arc that the SS view lacks. Its
+# are read once a corner. The FF view of the RVT SIMPLE cells (release
+# 250407) adds an unconditional XOR arc that the SS view lacks. Its
 # conditional arcs match, so the warning for it is silenced too.
 suppress_message STA 1212
 suppress_message STA 1140

@@ -94,7 +94,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 
 # The ring_clk flops are few and lie near the south edge, so they are
 # joined nearest first from the chain's scan input.
-lassign [port_location "scan_in\\\[$ring_chain\\\]"] x y
+lassign [port_location "scan_in\[$ring_chain\]"] x y
 set order {}
 while {[llength $ring_points]} {
   set best 0
@@ -135,8 +135,8 @@ set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
 set tied_nets {}
 set chain 0
 foreach flops $chains {
-  set in_port  [$block findBTerm "scan_in\\\[$chain\\\]"]
-  set out_port [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set in_port  [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
   if {$in_port eq "NULL" || $out_port eq "NULL"} {
     utl::error FLW 93 "no scan ports for chain $chain"
   }
@@ -153,14 +153,21 @@ foreach flops $chains {
     set data [[$inst findITerm QN] getNet]
   }
 
-  # The RTL ties scan_out low until the chains exist.
-  set out_net [$out_port getNet]
-  foreach iterm [$out_net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match TIELO* [[$inst getMaster] getName]]} {
-      utl::error FLW 94 "scan_out\[$chain\] is driven by [$inst getName]"
+  # The RTL ties scan_out low until the chains exist, and its bits may share
+  # one tie net.
+  set tied_net [$out_port getNet]
+  $out_port disconnect
+  set out_net [odb::dbNet_create $block scan_chain${chain}_out]
+  $out_port connect $out_net
+  if {[llength [$tied_net getBTerms]] == 0} {
+    foreach iterm [$tied_net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match TIELO* [[$inst getMaster] getName]]} {
+        utl::error FLW 94 "scan_out\[$chain\] is driven by [$inst getName]"
+      }
+      odb::dbInst_destroy $inst
     }
-    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $tied_net
   }
   lassign [port_location [$out_port getName]] x y
   place_buffer scan_output$chain $buffer_master $x $y $data $out_net

@@ -68,8 +68,8 @@ opt_clean -purge
 # ----------------------------------------------------------------------------
 # Ties and checks
 # ----------------------------------------------------------------------------
+# Ports stay buses, so that benches and equivalence bind them by name.
 hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
-splitnets -ports
 opt_clean -purge
 
 tee -o $out/check.rpt check -mapped
