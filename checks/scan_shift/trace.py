@@ -433,11 +433,24 @@ with open(os.path.join(out, "chains.vh"), "w") as include:
     include.write(f"localparam [{chain_count - 1}:0] ON_RING = {chain_count}'b{rings};\n")
     include.write(f"localparam integer DEPTH = {depth_limit};\n")
 
+# Bus ports are bound whole, and ports that synthesis split into escaped
+# single bits are bound bit by bit.
+buses = set(re.findall(r"(?m)^\s*(?:input|output|inout)\s*\[[^\]]*\]\s*(\w+)\s*;", open(netlist).read()))
 driven = {"clk": "clk", "ring_clk": "ring_clk", "rst_n": "rst_n", "ring_rst_n": "ring_rst_n", "scan_en": "scan_en"}
 connections = []
+bound = set()
 for port, direction in ports.items():
     match = re.fullmatch(r"(\w+)\[(\d+)\]", port)
     base = match.group(1) if match else port
+    if base in buses:
+        if base in bound:
+            continue
+        bound.add(base)
+        if base in ("scan_in", "scan_out"):
+            connections.append(f".{base}({base})")
+        elif direction == "input":
+            connections.append(f".{base}('0)")
+        continue
     escaped = f"\\{port} " if match else port
     if base in ("scan_in", "scan_out"):
         connections.append(f".{escaped}({base}[{match.group(2)}])")
