@@ -78,6 +78,16 @@ and routing of the next pass.
      - 
      - 7,996
      - r5_placed.rst
+   * - R6
+     - 1dcf31b
+     - Global route, stopped in detailed routing
+     - +20.9
+     - 0
+     - +4.0
+     - 0
+     - 
+     - 
+     - r6_first_pass_trial.rst
 
 The placement picture in ``layout_placed.png`` is made from the R5 database
 by ``make picture`` (flow/picture.py), with cells coloured by unit: heap red,

@@ -1154,6 +1154,10 @@ task automatic test_start_race();
   ready_mode = READY_HIGH;
   configure_standard(24);
 
+  // The last STATE_WRITE must complete before rst_n. The reset empties the
+  // crossing, and the word of stream 255 would keep its power-up value.
+  ring_idle(8);
+
   phase("start written while the heap clears after rst_n");
   reset_stopped_engine(0);
   write_control(1'b1);
