@@ -479,10 +479,10 @@ utilization and fixed at the RTL freeze. The trial netlist held 8,137 um2 of
 standard cells with scan flops, tie cells aside, and 4,128 um2 of macros, so
 the core needs (8,137 + 4,128) / 0.54 = 22,713 um2. On whole rows in groups
 of eight, where rows and M4 tracks meet, this gives 456 rows and a core of
-184.68 x 123.12 um (22,738 um2). The die is 189.00 x 126.00 um (23,814 um2),
-also 3:2, with margins of 2.16 um east and west and 1.44 um north and south.
-Both margins are whole M4 tracks, so the rows and tracks still meet at the
-core edges.
+184.68 x 123.12 um (22,738 um2). The die is 191.16 x 127.44 um
+(24,361 um2), also 3:2, with margins of 3.24 um east and west and 2.16 um
+north and south. The north and south margins are one group of eight rows,
+so the rows and M4 tracks still meet at the core edges.
 
 10.2 Arrangement
 ----------------
@@ -650,3 +650,13 @@ requirements, are listed below with the section that meets each.
    Through bus latency         Exactly 2 cycles                                             10.2
    Pop to reinsertion          At most 15 cycles, registered SRAM reads included            5
    ==========================  ===========================================================  =======
+
+13. RTL freeze
+==============
+
+The RTL is frozen as of the sources last changed in commit 19ed1fe (the
+single macro wrappers and the rebalanced event pipeline). The outline of
+section 10.1 is fixed with it. A later change to the RTL needs a reason from
+a report, a review finding or a failing test, and names it in its commit.
+The event-pipeline stage balance is the one open target that such a change
+may address, since only the placement of the stage boundaries can move it.

@@ -38,8 +38,9 @@ utl::info FLW 20 [format "cells %.1f um2, macros %.1f um2, %.1f um2 of core at %
   $cell_area $macro_area $core_area [expr {100 * $::env(CORE_UTILIZATION)}]]
 
 # The outline was sized from the trial netlist at the starting utilization
-# and is fixed since the RTL freeze. The core keeps whole rows and sites,
-# and the die is 3:2 as well, so its margins differ by side.
+# and is fixed since the RTL freeze. The die is 3:2 as well, so its margins
+# differ by side. The south margin must be whole row groups, or the rows
+# shift off the core edge and the macros flush with it.
 set width      $::env(CORE_WIDTH)
 set height     $::env(CORE_HEIGHT)
 set die_width  $::env(DIE_WIDTH)
@@ -60,6 +61,12 @@ initialize_floorplan \
   -site      $::env(SITE) \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
+
+set core [$block getCoreArea]
+set built [format "%.3f x %.3f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+if {$built ne [format "%.3f x %.3f" $width $height]} {
+  utl::error FLW 23 "core came out $built um, not $width x $height um"
+}
 
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 

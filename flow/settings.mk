@@ -66,8 +66,8 @@ export CORE_UTILIZATION = 0.54
 export CORE_ASPECT      = 1.5
 export CORE_WIDTH       = 184.68
 export CORE_HEIGHT      = 123.12
-export DIE_WIDTH        = 189.00
-export DIE_HEIGHT       = 126.00
+export DIE_WIDTH        = 191.16
+export DIE_HEIGHT       = 127.44
 export SITE             = asap7sc7p5t
 
 # ----------------------------------------------------------------------------
