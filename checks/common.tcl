@@ -1,5 +1,5 @@
 # ============================================================================
-# common.tcl : loading and reporting for the layout checks
+# common.tcl : loading, reporting and net walks for the layout checks
 # ============================================================================
 
 set report [open $::env(CHECK_REPORT) w]
@@ -81,4 +81,23 @@ proc sinks {net} {
     }
   }
   return $found
+}
+
+# ----------------------------------------------------------------------------
+# Walks
+# ----------------------------------------------------------------------------
+# walk QUEUE ITEM BODY runs BODY in the caller once for every item that
+# passes through the caller's list QUEUE, skipping repeats. BODY grows the
+# walk with lappend on QUEUE.
+proc walk {queue_name item_name body} {
+  upvar 1 $queue_name queue $item_name item
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    if {[dict exists $seen $item]} {
+      continue
+    }
+    dict set seen $item 1
+    uplevel 1 $body
+  }
 }

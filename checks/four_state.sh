@@ -18,38 +18,24 @@ here=$root/checks/four_state
 netlist=${1:-$root/build/synth/wicker_tge.v}
 out=${FOUR_STATE_DIR:-$root/build/checks/four_state}
 time_limit=${FOUR_STATE_TIMEOUT:-300}
-
-fail() {
-  echo "four_state: FAIL $*"
-  exit 1
-}
+check=four_state
+source "$root/checks/gate_sim.sh"
 
 [ -f "$netlist" ] || fail "missing netlist $netlist"
 mkdir -p "$out"
 start=$SECONDS
 
 # Cell models and port connections
-python3 "$root/checks/scan_shift/cells.py" "$out/cells" "$netlist" > "$out/cells.log" 2>&1 \
-  || fail "$(tail -n 1 "$out/cells.log")"
+cell_models
 python3 "$here/bench.py" "$netlist" "$out/cells/cells.json" "$out" > "$out/bench.log" 2>&1 || true
-grep -q "^four_state: FAIL" "$out/bench.log" && { grep -m 1 "^four_state: FAIL" "$out/bench.log"; exit 1; }
-grep -q "^four_state: [0-9]* ports" "$out/bench.log" || fail "bench includes not written, see $out/bench.log"
+summary_line "$out/bench.log" "[0-9]* ports" "bench includes not written"
 
 # Testbench build
-if ! iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb -I "$out" \
-    "$here/four_state_tb.v" "$out/cells/cells.v" "$root"/sim/*.v "$netlist" \
-    > "$out/compile.log" 2>&1; then
-  fail "compile error, see $out/compile.log"
-fi
+compile_bench
 
 # Simulation, once for each value of word_toggle in reset
 for start_value in 0 1; do
-  log=$out/sim_word_toggle_$start_value.log
-  status=0
-  timeout "$time_limit" vvp -n "$out/four_state.vvp" "+word_toggle=$start_value" > "$log" 2>&1 || status=$?
-  [ "$status" -eq 124 ] && fail "time-out after $time_limit s, see $log"
-  [ "$status" -eq 0 ] || fail "simulator exit $status, see $log"
-  grep -q "^FOUR STATE END" "$log" || fail "no result in $log"
+  simulate "$out/sim_word_toggle_$start_value.log" "FOUR STATE END" "+word_toggle=$start_value"
 done
 
 # Results

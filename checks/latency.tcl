@@ -72,17 +72,15 @@ proc trace_forward {bterm} {
   set problems {}
   set registers {}
   set queue [list [list [$bterm getNet] 0]]
-  array set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
+  walk queue item {
     lassign $item net depth
-    if {[info exists seen($net,$depth)]} {
-      continue
-    }
-    set seen($net,$depth) 1
     foreach sink [sinks $net] {
       if {[string match *dbBTerm* $sink]} {
-        lappend ports [list [$sink getName] $depth]
+        # The last flop of a scan chain also drives its scan output, which
+        # only the shift mode reads.
+        if {![string match scan_out* [$sink getName]]} {
+          lappend ports [list [$sink getName] $depth]
+        }
         continue
       }
       set inst [$sink getInst]
@@ -124,14 +122,8 @@ proc trace_backward {bterm} {
   set sources {}
   set problems {}
   set queue [list [list [$bterm getNet] 0]]
-  array set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
+  walk queue item {
     lassign $item net depth
-    if {[info exists seen($net,$depth)]} {
-      continue
-    }
-    set seen($net,$depth) 1
     set drivers {}
     foreach port [$net getBTerms] {
       if {[$port getIoType] eq "INPUT"} {
@@ -183,6 +175,27 @@ proc trace_backward {bterm} {
   return [list $sources $problems]
 }
 
+# bus_findings PORT PROBLEMS ENDS EXPECTED VERB NONE: messages for one
+# direction of a bus bit, ENDS being the ports found with their depth
+proc bus_findings {port problems ends expected verb none} {
+  set findings {}
+  foreach problem $problems {
+    lappend findings "$port $problem"
+  }
+  set ends [lsort -unique $ends]
+  if {$ends ne $expected} {
+    set found {}
+    foreach end $ends {
+      lappend found "[lindex $end 0] through [lindex $end 1] registers"
+    }
+    if {![llength $found]} {
+      set found [list $none]
+    }
+    lappend findings "$port $verb [join $found {, }]"
+  }
+  return $findings
+}
+
 set bus_failures {}
 set stage_registers {1 {} 2 {}}
 for {set bit 0} {$bit < $bus_width} {incr bit} {
@@ -196,32 +209,14 @@ for {set bit 0} {$bit < $bus_width} {incr bit} {
   set expected_in  [list [list [$input getName] $bus_stages]]
 
   lassign [trace_forward $input] ports registers problems
-  foreach problem $problems {
-    lappend bus_failures "pbus_in\[$bit\] $problem"
-  }
-  if {[lsort -unique $ports] ne $expected_out} {
-    set found {}
-    foreach port [lsort -unique $ports] {
-      lappend found "[lindex $port 0] through [lindex $port 1] registers"
-    }
-    lappend bus_failures "pbus_in\[$bit\] reaches [expr {[llength $found] ? [join $found {, }] : {no output}}]"
-  }
+  lappend bus_failures {*}[bus_findings "pbus_in\[$bit\]" $problems $ports $expected_out reaches {no output}]
   foreach entry $registers {
     lassign $entry name depth
     dict set stage_registers $depth $name 1
   }
 
   lassign [trace_backward $output] sources problems
-  foreach problem $problems {
-    lappend bus_failures "pbus_out\[$bit\] $problem"
-  }
-  if {[lsort -unique $sources] ne $expected_in} {
-    set found {}
-    foreach source [lsort -unique $sources] {
-      lappend found "[lindex $source 0] through [lindex $source 1] registers"
-    }
-    lappend bus_failures "pbus_out\[$bit\] is fed from [expr {[llength $found] ? [join $found {, }] : {no input}}]"
-  }
+  lappend bus_failures {*}[bus_findings "pbus_out\[$bit\]" $problems $sources $expected_in {is fed from} {no input}]
 }
 
 row "Through bus, bits checked" $bus_width - report
@@ -261,13 +256,7 @@ foreach inst [$block getInsts] {
 proc reached {inst} {
   set found {}
   set queue [output_nets $inst]
-  array set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[info exists seen($net)]} {
-      continue
-    }
-    set seen($net) 1
+  walk queue net {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue

@@ -52,14 +52,8 @@ foreach cell $ring_flops {
 foreach inst [flops] {
   set register([$inst getName]) 1
 }
-array set seen {}
 set ring_hold 0
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {[info exists seen($net)]} {
-    continue
-  }
-  set seen($net) 1
+walk queue net {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue

@@ -11,11 +11,8 @@ netlist=${1:?usage: checks/scan_shift.sh NETLIST [CHAIN_REPORT]}
 report=${2:-}
 out=${SCAN_SHIFT_DIR:-$root/build/checks/scan_shift}
 time_limit=${SCAN_SHIFT_TIMEOUT:-600}
-
-fail() {
-  echo "scan_shift: FAIL $*"
-  exit 1
-}
+check=scan_shift
+source "$root/checks/gate_sim.sh"
 
 [ -f "$netlist" ] || fail "missing netlist $netlist"
 if [ -z "$report" ] && [ -f "$root/build/stitch/chains.rpt" ]; then
@@ -28,26 +25,16 @@ mkdir -p "$out"
 start=$SECONDS
 
 # Cell models
-python3 "$here/cells.py" "$out/cells" "$netlist" > "$out/cells.log" 2>&1 \
-  || fail "$(tail -n 1 "$out/cells.log")"
+cell_models
 
 # Chains, from the netlist
 python3 "$here/trace.py" "$netlist" "$out/cells/cells.json" "$out" "${report:--}" "$root"/sim/*.v \
   > "$out/trace.log" 2>&1 || true
-grep -q "^scan_shift: FAIL" "$out/trace.log" && { grep -m 1 "^scan_shift: FAIL" "$out/trace.log"; exit 1; }
-grep -q "^scan_shift: [0-9]* chains" "$out/trace.log" || fail "chain trace stopped, see $out/trace.log"
+summary_line "$out/trace.log" "[0-9]* chains" "chain trace stopped"
 
 # Simulation
-if ! iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb -I "$out" \
-    "$here/scan_shift_tb.v" "$out/cells/cells.v" "$root"/sim/*.v "$netlist" \
-    > "$out/compile.log" 2>&1; then
-  fail "compile error, see $out/compile.log"
-fi
-status=0
-timeout "$time_limit" vvp -n "$out/scan_shift.vvp" > "$out/sim.log" 2>&1 || status=$?
-[ "$status" -eq 124 ] && fail "time-out after $time_limit s, see $out/sim.log"
-[ "$status" -eq 0 ] || fail "simulator exit $status, see $out/sim.log"
-grep -q "^SHIFT END" "$out/sim.log" || fail "no result in $out/sim.log"
+compile_bench
+simulate "$out/sim.log" "SHIFT END"
 
 # Results
 printf '%-5s  %-8s  %6s  %7s  %10s  %7s  %s\n' Chain Clock Length Checked Mismatches Unknown Result

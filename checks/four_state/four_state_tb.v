@@ -6,14 +6,12 @@
 
 module four_state_tb;
 
-  localparam integer CLK_PERIOD   = 943;
-  localparam integer RING_PERIOD  = 10000;
+  `include "clocks.vh"
+
   localparam integer RESET_CLK    = 16;
   localparam integer RESET_RING   = 4;
   localparam integer RUN_CYCLES   = 400;
 
-  reg          clk           = 1'b0;
-  reg          ring_clk      = 1'b0;
   reg          rst_n         = 1'b0;
   reg          ring_rst_n    = 1'b0;
   reg          desc_ready    = 1'b1;
@@ -29,13 +27,6 @@ module four_state_tb;
   wire         ring_out_valid;
   wire [31:0]  ring_out_data;
   wire [15:0]  scan_out;
-
-  always begin
-    #(CLK_PERIOD / 2) clk = 1'b1;
-    #(CLK_PERIOD - CLK_PERIOD / 2) clk = 1'b0;
-  end
-
-  always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
 
   `include "dut.vh"
 
@@ -104,19 +95,18 @@ module four_state_tb;
     end
   endtask
 
-  always @(negedge clk) begin
-    if (rst_n) begin
-      sample(0, ^desc_valid !== 1'bx, 1'b1);
-      sample(1, ^desc_data !== 1'bx, desc_valid === 1'b1);
+  task sample_pair(input integer valid_signal, input valid_known, input data_known, input valid_high);
+    begin
+      sample(valid_signal, valid_known, 1'b1);
+      sample(valid_signal + 1, data_known, valid_high);
     end
-  end
+  endtask
 
-  always @(negedge ring_clk) begin
-    if (ring_rst_n) begin
-      sample(2, ^ring_out_valid !== 1'bx, 1'b1);
-      sample(3, ^ring_out_data !== 1'bx, ring_out_valid === 1'b1);
-    end
-  end
+  always @(negedge clk)
+    if (rst_n) sample_pair(0, ^desc_valid !== 1'bx, ^desc_data !== 1'bx, desc_valid === 1'b1);
+
+  always @(negedge ring_clk)
+    if (ring_rst_n) sample_pair(2, ^ring_out_valid !== 1'bx, ^ring_out_data !== 1'bx, ring_out_valid === 1'b1);
 
   // --------------------------------------------------------------------------
   // Results

@@ -7,26 +7,16 @@
 module scan_shift_tb;
 
   `include "chains.vh"
+  `include "clocks.vh"
 
   localparam integer CHAINS      = 16;
-  localparam integer CLK_PERIOD  = 943;
-  localparam integer RING_PERIOD = 10000;
   localparam integer CHECKS      = 64;
 
-  reg         clk        = 1'b0;
-  reg         ring_clk   = 1'b0;
   reg         rst_n      = 1'b1;
   reg         ring_rst_n = 1'b1;
   reg         scan_en    = 1'b1;
   reg  [15:0] scan_in    = 16'h0000;
   wire [15:0] scan_out;
-
-  always begin
-    #(CLK_PERIOD / 2) clk = 1'b1;
-    #(CLK_PERIOD - CLK_PERIOD / 2) clk = 1'b0;
-  end
-
-  always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
 
   `include "dut.vh"
 

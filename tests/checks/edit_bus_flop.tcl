@@ -2,7 +2,11 @@
 # edit_bus_flop.tcl : third flop in front of pbus_out[5]
 # ============================================================================
 
-set port [$block findBTerm {pbus_out\[5\]}]
+# Bus ports carry plain names, or escaped ones from a netlist with split ports
+set port [$block findBTerm {pbus_out[5]}]
+if {$port eq "NULL"} {
+  set port [$block findBTerm {pbus_out\[5\]}]
+}
 set net [$port getNet]
 set clock [[[$block findInst {u_pbus.stage2\[5\]_reg}] findITerm CLK] getNet]
 set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] extra_bus_flop]

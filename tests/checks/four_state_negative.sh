@@ -8,29 +8,8 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:-$root/build/synth/wicker_tge.v}
 out=${FOUR_STATE_NEGATIVE_DIR:-$root/build/checks/four_state_negative}
-mkdir -p "$out"
-
-passed=0
-failed=0
-
-# Runs the check on one broken input: expect NAME PATTERN NETLIST
-expect() {
-  local name=$1 pattern=$2
-  shift 2
-  local log=$out/$name.log
-  local status=0
-  FOUR_STATE_DIR=$out/$name checks/four_state.sh "$@" > "$log" 2>&1 || status=$?
-  if [ "$status" -eq 0 ]; then
-    echo "FAIL $name: the check passed"
-    failed=$((failed + 1))
-  elif ! tail -n 1 "$log" | grep -Eq "^four_state: FAIL .*$pattern"; then
-    echo "FAIL $name: the check failed for another reason: $(tail -n 1 "$log")"
-    failed=$((failed + 1))
-  else
-    echo "pass $name: $(tail -n 1 "$log")"
-    passed=$((passed + 1))
-  fi
-}
+check=four_state
+source "$root/tests/checks/negative_lib.sh"
 
 cd "$root"
 [ -f "$netlist" ] || { echo "missing netlist $netlist"; exit 1; }
@@ -57,5 +36,4 @@ expect unreset_valid "desc_valid is X or Z" "$out/unreset_valid.v"
 
 expect missing_netlist "missing netlist" "$out/none.v"
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+totals

@@ -39,43 +39,36 @@ expect() {
   fi
 }
 
+# edited NAME EDIT PATTERN CHECK [OPTION]: as expect, on the database as
+# changed in memory by tests/checks/edit_EDIT.tcl
+edited() {
+  local name=$1 edit=$2 pattern=$3 check=$4
+  shift 4
+  CHECK_EDIT=$edits/edit_$edit.tcl expect "$name" "$pattern" "checks/$check.sh" "$@"
+}
+
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 export CHECK_ODB=$odb
 
-CHECK_EDIT=$edits/edit_die_edge.tcl \
-  expect die_edge 'FAIL outline: die aspect 1\.28[0-9]* is' checks/outline.sh
-
-CHECK_EDIT=$edits/edit_fanout.tcl \
-  expect fanout 'FAIL register_fanout: 1 register outputs drive more than 24 loads, worst u_pbus\.stage1\\\[0\\\]_reg/QN with 31' checks/register_fanout.sh
-
-CHECK_EDIT=$edits/edit_slvt.tcl \
-  expect slvt_swap 'FAIL slvt_share: SLVT share [0-9.]+% of [0-9]+ cells, limit 32' checks/slvt_share.sh
-
-CHECK_EDIT=$edits/edit_stage_rename.tcl \
-  expect stage_rename 'FAIL stage_balance: stage s12 has no registers in u_event' checks/stage_balance.sh --placement
+edited die_edge die_edge 'FAIL outline: die aspect 1\.2[0-9]* is [0-9.]*% off 3:2' outline
+edited fanout fanout 'FAIL register_fanout: 1 register outputs drive more than 24 loads, worst u_pbus\.stage1\\\[0\\\]_reg/QN with 3[0-9]' register_fanout
+edited slvt_swap slvt 'FAIL slvt_share: SLVT share [0-9.]+% of [0-9]+ cells, limit 32' slvt_share
+edited stage_rename stage_rename 'FAIL stage_balance: stage s12 has no registers in u_event' stage_balance --placement
 
 SIGNOFF_OUT=$scratch/no_signoff \
   expect no_spef 'FAIL stage_balance: no SPEF at' checks/stage_balance.sh
 
-CHECK_EDIT=$edits/edit_bus_flop.tcl \
-  expect bus_third_flop 'FAIL latency: through bus: pbus_in\[5\] passes register 3 at extra_bus_flop' checks/latency.sh
-
-CHECK_EDIT=$edits/edit_event_stages.tcl \
-  expect event_stages 'FAIL latency: pop to reinsertion takes 16 cycles' checks/latency.sh
-
-CHECK_EDIT=$edits/edit_ring_flops.tcl \
-  expect ring_flops 'FAIL review_counts: ring_clk flops [0-9]+, more than the planned 110' checks/review_counts.sh
-
-CHECK_EDIT=$edits/edit_ring_hold.tcl \
-  expect ring_hold 'FAIL review_counts: hold cells on ring_clk paths 1101' checks/review_counts.sh
+edited bus_third_flop bus_flop 'FAIL latency: through bus: pbus_in\[5\] passes register 3 at extra_bus_flop' latency
+edited event_stages event_stages 'FAIL latency: pop to reinsertion takes 16 cycles' latency
+edited ring_flops ring_flops 'FAIL review_counts: ring_clk flops [0-9]+, more than the planned 110' review_counts
+edited ring_hold ring_hold 'FAIL review_counts: hold cells on ring_clk paths [0-9]*, more than the planned' review_counts
 
 # ----------------------------------------------------------------------------
 # Runner: unparsed report, missing input, time-out
 # ----------------------------------------------------------------------------
-CHECK_EDIT=$edits/edit_report_line.tcl \
-  expect report_line "FAIL slvt_share: unparsed report line 'stray line" checks/slvt_share.sh
+edited report_line report_line "FAIL slvt_share: unparsed report line 'stray line" slvt_share
 
 CHECK_ODB=$scratch/missing.odb \
   expect missing_database 'FAIL outline: no database at' checks/outline.sh

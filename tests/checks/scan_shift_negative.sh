@@ -9,29 +9,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:-$root/tests/checks/scan_shift_fixture.v}
 report=${2:-$root/tests/checks/scan_shift_fixture.rpt}
 out=${SCAN_SHIFT_NEGATIVE_DIR:-$root/build/checks/scan_shift_negative}
-mkdir -p "$out"
-
-passed=0
-failed=0
-
-# Runs the check on one broken input: expect NAME PATTERN NETLIST REPORT
-expect() {
-  local name=$1 pattern=$2
-  shift 2
-  local log=$out/$name.log
-  local status=0
-  SCAN_SHIFT_DIR=$out/$name checks/scan_shift.sh "$@" > "$log" 2>&1 || status=$?
-  if [ "$status" -eq 0 ]; then
-    echo "FAIL $name: the check passed"
-    failed=$((failed + 1))
-  elif ! tail -n 1 "$log" | grep -Eq "^scan_shift: FAIL .*$pattern"; then
-    echo "FAIL $name: the check failed for another reason: $(tail -n 1 "$log")"
-    failed=$((failed + 1))
-  else
-    echo "pass $name: $(tail -n 1 "$log")"
-    passed=$((passed + 1))
-  fi
-}
+check=scan_shift
+source "$root/tests/checks/negative_lib.sh"
 
 cd "$root"
 
@@ -51,5 +30,4 @@ expect shift_off "scan_out\[[0-9]+\] differs from scan_in\[[0-9]+\] after" "$out
 python3 tests/checks/scan_shift_break.py scan_enable_open "$netlist" "$out/scan_enable_open.v" > /dev/null
 expect scan_enable_open "scan_out\[[0-9]+\] unknown at" "$out/scan_enable_open.v" "$report"
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+totals
