@@ -54,7 +54,7 @@ sdc  = ["constraints/wicker_tge.shift.sdc"]
 # The scan data is static while scan_en is low, so these budgets only keep
 # the ports timed. Chain 15 is on ring_clk.
 [[timing.port]]
-name      = ["scan_in?15?", "scan_out?15?"]
+name      = ["scan_in[15]", "scan_out[15]"]
 modes     = ["func"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
