@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl : detailed routing and fill
+# detail_route.tcl : detailed routing
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -10,17 +10,12 @@ set_layers
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+# Routing alone may use every core, since nothing else runs beside it.
+set_thread_count $::env(ROUTE_THREADS)
 read_guides $::env(BUILD)/grt/$design.guide
 detailed_route \
   -output_drc           $out/route_drc.rpt \
   -droute_end_iter      $::env(ROUTE_ITERATIONS) \
   -verbose 1
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 save_checkpoint

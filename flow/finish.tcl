@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl : extraction, final timing and hand-off views
+# finish.tcl : fill, extraction, final timing and hand-off views
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -7,6 +7,14 @@ source $::env(FLOW_DIR)/load.tcl
 load_checkpoint drt
 set ::clock_tree_built 1
 read_constraints
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Each threshold flavour needs fillers of its own implant.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Extraction

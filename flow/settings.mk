@@ -135,7 +135,8 @@ export HOLD_BUFFER_PERCENT  = 30
 # Routing and fill
 # ----------------------------------------------------------------------------
 export ROUTE_ITERATIONS = 64
-export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export ROUTE_THREADS    = 14
+export FILL_CELLS       = $(foreach vt,$(patsubst %VT,%,$(VT_FLAVOURS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # ----------------------------------------------------------------------------
 # Extraction and views
