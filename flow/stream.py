@@ -35,10 +35,12 @@ for name in cell_gds_files:
         target.copy_tree(source)
         replaced.add(source.name)
 
+# Every standard cell must have its layout. Vias and the macros' abstracts
+# come from the DEF and the LEFs.
 missing = []
 for index in top.each_child_cell():
     cell = layout.cell(index)
-    if cell.name not in replaced and not cell.name.startswith("fake"):
+    if cell.name.endswith(("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL")) and cell.name not in replaced:
         missing.append(cell.name)
 if missing:
     sys.exit(f"stream.py: no layout for {len(missing)} cells, first {sorted(missing)[:5]}")
