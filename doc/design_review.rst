@@ -6,9 +6,9 @@
 Wicker-TGE Design Review
 ==========================
 
-The plan was reviewed by working concrete cases through it step by step, and
-every finding below was fixed and is covered by the test or run named in its
-row.
+The plan was reviewed by working concrete cases through it step by step.
+Every finding below names its fix and the test or run that covers it, and
+the status column says whether that test or run passes.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -120,10 +120,11 @@ row.
        assembled and read-back data held in ``clk``, chain 15 shrinks to about
        110 flops, and ring hold repair may use HB delay cells with its cell
        count reported.
-     - ``ring_clk`` flop count of the trial synthesis, hold-cell count of the
-       first full flow run
-     - Open: the flop count is in the run records; the hold-cell count comes
-       with the first routed run
+     - ``ring_clk`` flop count and hold-cell count of the first full pass
+       (run records, R7): 116 ``ring_clk`` flops, 112 of them on chain 15, and
+       1,318 hold-repair cells on paths that ``ring_clk`` flops capture,
+       against about 1,000 planned
+     - Open: the flops meet the plan, the hold cells are 32% over it
    * - DR-10
      - 40 to 55 mW on 0.0195 mm2 is 2.0 to 2.8 W/mm2. Scaled from a grid
        reference of 2.7% at 1.6 W/mm2 with one source point per bump, the drop
@@ -132,9 +133,11 @@ row.
      - Bumps are modelled as source points under 16 um pads at 50 um per
        rail, with 1.6 um M8 and M9 straps under every bump site and over the
        register files, sparse M7 straps and the platform's M5 and M6 straps.
-     - Sign-off IR-drop check of the first full flow run, with the bump map of
-       the Wicker-TGE Specification, section 10.6
-     - Open: first full flow run
+     - Sign-off IR-drop check of the first full pass (R7), with the bump map
+       of the Wicker-TGE Specification, section 10.6: 12.7% on VDD at the
+       level-5 register file and 5.6% on VSS at the level-6 register file,
+       at 60.7 mW
+     - Open: fails, the grid over the register-file islands must be denser
    * - DR-11
      - A register-file read of 240 ps, two serial 36-bit compares of about
        290 ps each, 80 ps of muxes, 55 ps of setup and 28 ps of uncertainty
@@ -154,8 +157,9 @@ row.
      - Minor
      - The budget is recounted by unit and the outline is taken from the
        first synthesis.
-     - Flop and cell counts of the trial synthesis (run records, R3): 9,707
-       flops, 57,536 cells
+     - Flop and cell counts of the trial synthesis (run records, R3) and of
+       the first full pass (R7): 9,738 flops, 30 clock gates, 59,616 standard
+       cells placed with 7 macros
      - Closed
    * - DR-13
      - The platform's Verilog views OR the write data into the old word, so 2
@@ -163,10 +167,10 @@ row.
        views are single-port against a two-port LEF.
      - Minor
      - The project models all seven macros itself, behind the wrappers.
-     - Sign-off macro check of LEF, Liberty and model pins (first full flow
-       run), and bench run ``ring_commands``, which overwrites table and state
+     - Sign-off macro check of LEF, Liberty and model pins (first full pass,
+       R7), and bench run ``ring_commands``, which overwrites table and state
        entries and reads them back
-     - Passes in the bench; the macro check is open
+     - Passes: the bench, and the sign-off macro check of R7 (23 of 23 items)
    * - RC-1
      - 256 streams start at time 0 with a constant gap of 256 ticks. The
        plan's gate stays shut until all six streams in flight have returned

@@ -12,8 +12,8 @@ Wicker-TGE Run Table
 The table lists every run that decided something. Setup figures are at the
 SS corner with scan flops, clock gates, 5% OCV derates, 10% on the
 typical-only macro views and 28 ps of uncertainty, with ideal clocks until
-the clock tree exists. Hold, overflow and DRC count come with the clock tree
-and routing of the next pass.
+the clock tree exists, and from the sign-off command after routing. Hold is
+at FF. The DRC count is the sum of the kit deck's findings on the GDS.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -88,8 +88,22 @@ and routing of the next pass.
      - 
      - 
      - r6_first_pass_trial.rst
+   * - R7
+     - b8b1c17
+     - GDS and sign-off, SIGNOFF FAIL
+     - -68.2
+     - -2,307
+     - -57.3
+     - 0
+     - 14,914
+     - 8,542
+     - r7_first_full_pass.rst
 
 The placement picture in ``layout_placed.png`` is made from the R5 database
 by ``make picture`` (flow/picture.py), with cells coloured by unit: heap red,
 event pipeline blue, output green, through bus orange, ring purple,
 crossing brown, control pink, unnamed logic grey and macros dark grey.
+
+The pictures ``layout_final.png`` (cells coloured by unit, as above) and
+``layout_routed.png`` (the GDS with its metal layers) are made from the R7
+layout by ``make picture``.
