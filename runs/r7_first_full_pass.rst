@@ -118,7 +118,9 @@ misses, each in signoff/pending:
 - routing and drc: minimum area (14,110 on M2), corner spacing (4,884 on M3)
   and via enclosure (13,494 V1.M2.EN.2) that detailed routing did not
   report. The kit's stock blocks show none, so the cause is in this flow's
-  routing setup; it is not found yet.
+  routing setup; it is not found yet. The routed DEF carries no patch
+  shapes (no RECT in its NETS section), and the router's log lists default
+  vias from V2 up but none for V1, which is where the next pass looks first.
 - lvs: 16 M2 wires missing from the GDS, where the stream's DEF reader warns
   that it joined short-edged paths. Streaming with joined paths gave the
   same 16.
