@@ -3,8 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size: about 50,000 placed cells. The bar is a ceiling at twice that,
-# because synthesis settings alone move the count by half.
+# Planned size about 50,000 placed cells. The setting is twice that, so that
+# synthesis settings alone, which move the count by half, stay inside it.
 cells = 100000
 
 [limits]
@@ -12,6 +12,10 @@ ir_drop_pct = 3.0
 
 [routing]
 top_layer = "M7"
+
+# No register drives more than 24 loads
+[timing]
+max_fanout = 24
 
 # Core clock, functional mode: 1.06 GHz at SS 0.63 V 100 C
 [[timing.clock]]
@@ -86,3 +90,9 @@ fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_mdesc_per_s"
 min    = 530.0
+
+# Outline fixed at RTL freeze: 191.16 x 127.44 um die (3:2), from 54%
+# starting utilization of a 184.68 x 123.12 um core
+[[goal]]
+figure = "die_area_um2"
+max    = 24362.0
