@@ -226,8 +226,8 @@ cycle 0.
    Cycle    Work
    =======  ===================================================================
    0        Pop the root, register stream and key
-   1 to 2   State read (odd cycle), registered
-   3        Generator step, segment decode, gap or off select, table addresses
+   1 to 2   State read (odd cycle), registered, generator step
+   3        Segment decode, gap or off select, table addresses
    4        Table reads, registered
    5        Three 24 x 16 slope multiplies, into the last compressor level
    6        Last compressor level finished, shift, base added in carry-save form
@@ -238,6 +238,16 @@ cycle 0.
    11       High 28 bits of the time add, sequence and count update
    12       State write (even cycle), return to the parking buffer
    =======  ===================================================================
+
+The generators step at the end of cycle 2, one cycle ahead of the draw, so
+the uniform of cycle 3 is the XOR of the three stepped components and only
+one XOR level lies ahead of the segment decode. The draws and their order are
+those of a step in cycle 3.
+
+The stream and key that return to the heap are held twice at the end of
+cycle 11: in the state word for the write, and in a copy on a clock gate of
+its own (``reinsert_key_s12``, ``reinsert_stream_s12``) that is placed beside
+the parking buffer, whose order compares take the key in cycle 12.
 
 Pops happen only in the first cycle of a slot, so consecutive events are two
 cycles apart. Every event reads the single-port state macro in an odd cycle
@@ -660,3 +670,17 @@ section 10.1 is fixed with it. A later change to the RTL needs a reason from
 a report, a review finding or a failing test, and names it in its commit.
 The event-pipeline stage balance is the one open target that such a change
 may address, since only the placement of the stage boundaries can move it.
+
+The changes after the freeze are listed below with the report that called for
+each.
+
+.. table:: Changes after the RTL freeze
+
+   =============================================  ==========================================================
+   Change                                         Reason
+   =============================================  ==========================================================
+   Generators step in cycle 2, draw is the XOR    The table-address path of cycle 3 had 19 ps of setup slack
+   of the stepped state                           against 288 ps in cycle 1, run R7
+   Copy of the reinsertion stream and key on a    Setup -68.2 ps from the write-back word into the parking
+   clock gate of its own                          buffer's order matrix, run R7
+   =============================================  ==========================================================

@@ -30,8 +30,24 @@ foreach lib [concat $ss_libs $::env(MACRO_LIBS)] {
   read_liberty -lib -ignore_miss_dir -setattr blackbox $lib
 }
 
-read_slang --threads $::env(THREADS) --top $design --ignore-assertions {*}$::env(RTL_FILES)
+read_slang --threads $::env(THREADS) --top $design --ignore-assertions --keep-hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top $design
+
+# Each unit of the top stays a module of its own until the netlist is mapped,
+# and its cells are then named within it, so that every cell of the flat
+# netlist carries its unit's instance name (u_heap._1234_).
+set listing $out/units.txt
+tee -q -o $listing select -list-mod $design/c:* %M
+set units {}
+foreach line [split [read [open $listing]] \n] {
+  if {[string match "*\$$design.u_*" $line]} {
+    lappend units $line
+  }
+}
+if {[llength $units] == 0} {
+  error "no unit modules found below $design"
+}
+setattr -mod -set keep_hierarchy 1 {*}$units
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
@@ -63,6 +79,14 @@ puts $file "set_load $::env(ABC_LOAD_FF)"
 close $file
 
 abc -script $::env(ABC_SCRIPT) {*}$liberty {*}$dont_use -constr $constraints -D $::env(SYNTH_PERIOD)
+opt_clean -purge
+
+# ----------------------------------------------------------------------------
+# Flat netlist
+# ----------------------------------------------------------------------------
+yosys rename -enumerate -pattern _%_ {*}$units
+setattr -mod -unset keep_hierarchy {*}$units
+flatten
 opt_clean -purge
 
 # ----------------------------------------------------------------------------

@@ -184,6 +184,8 @@ module tge_event #(
   logic [13:0]  length_s8;
   logic [31:0]  duration_s8;
   logic [127:0] write_word_s12;
+  logic [INDEX_BITS-1:0] reinsert_stream_s12;
+  logic [35:0]  reinsert_key_s12;
 
   // --------------------------------------------------------------------------
   // Clock gates
@@ -474,7 +476,7 @@ module tge_event #(
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
-    .step      (advance & pop_s3),
+    .step      (advance & pop_s2),
     .load      (access_seed[0]),
     .load_state(access_write_data[95:0]),
     .state     (seed_state[0]),
@@ -489,7 +491,7 @@ module tge_event #(
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
-    .step      (advance & pop_s3),
+    .step      (advance & pop_s2),
     .load      (access_seed[1]),
     .load_state(access_write_data[95:0]),
     .state     (seed_state[1]),
@@ -504,7 +506,7 @@ module tge_event #(
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
-    .step      (advance & pop_s3),
+    .step      (advance & pop_s2),
     .load      (access_seed[2]),
     .load_state(access_write_data[95:0]),
     .state     (seed_state[2]),
@@ -728,13 +730,30 @@ module tge_event #(
     write_word_s12 <= {kept_s11[31:28], count_s11, kept_s11[27:0], next_sequence_s11, high_time[28:1], low_time_s11};
   end
 
+  // A copy of the stream and key for the heap, on a gate of its own so that
+  // synthesis keeps it apart from the state word. It is placed beside the
+  // parking buffer, whose order compares take it in the same cycle.
+  logic clock_reinsert;
+
+  tge_clock_gate u_gate_reinsert (
+    .clk        (clk),
+    .enable     (advance & (pop_s11 | load_s11)),
+    .test_enable(scan_en),
+    .gated_clk  (clock_reinsert)
+  );
+
+  always_ff @(posedge clock_reinsert) begin
+    reinsert_stream_s12 <= stream_s11;
+    reinsert_key_s12 <= {high_time[16:1], low_time_s11};
+  end
+
   // --------------------------------------------------------------------------
   // Stage 12: state write and reinsertion
   // --------------------------------------------------------------------------
   assign reinsert_valid = pop_s12 | load_s12;
   assign reinsert_load = load_s12;
-  assign reinsert_stream = stream_s12;
-  assign reinsert_key = write_word_s12[35:0];
+  assign reinsert_stream = reinsert_stream_s12;
+  assign reinsert_key = reinsert_key_s12;
 
   // An event in cycle 1 is still at the inputs. The later cycles are
   // collected in a register to keep the output path short.

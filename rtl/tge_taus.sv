@@ -39,7 +39,6 @@ module tge_taus #(
   assign next2 = ((component2 & 32'hFFFF_FFF8) << 4) ^ (((component2 << 2) ^ component2) >> 25);
   assign next3 = ((component3 & 32'hFFFF_FFF0) << 17) ^ (((component3 << 3) ^ component3) >> 11);
 
-  assign uniform = next1 ^ next2 ^ next3;
 
   // --------------------------------------------------------------------------
   // State
@@ -60,6 +59,9 @@ module tge_taus #(
     end
   end
 
+  // The generator steps one cycle ahead of the draw, so the draw is the
+  // stepped state and only one XOR level lies ahead of the table address.
   assign state = {component3, component2, component1};
+  assign uniform = component1 ^ component2 ^ component3;
 
 endmodule
