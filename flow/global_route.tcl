@@ -4,6 +4,9 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
+# The tree is built, so clocks are propagated from here on. Without this the
+# repair below timed ideal clocks and missed the skew of the gated groups.
+set ::clock_tree_built 1
 load_checkpoint cts
 set_layers
 
@@ -14,6 +17,11 @@ global_route \
   -congestion_iterations 50 \
   -congestion_report_file $out/congestion.rpt \
   -verbose
+
+# Port budgets follow the clock arrival, so the constraints are read again
+# once the clock nets have routed parasitics.
+estimate_parasitics -global_routing
+read_constraints
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics

@@ -61,10 +61,18 @@ proc set_dont_use_cells {} {
   }
 }
 
+# The platform's layer values stay for the global-route estimate. The
+# placement estimate takes wire values fitted to OpenRCX extraction of the
+# routed layout, per unit of Steiner length, on the nets of the worst setup
+# paths. Signal wires come out about 40% above the platform's in resistance
+# and 25% in capacitance, because routes run longer than the tree. Leaf
+# clock nets route on M2 and M3 too, so clock wires are not held at M5.
 proc set_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+  set_wire_rc -signal -resistance 4.56e-2 -capacitance 2.19e-1
+  set_wire_rc -clock  -resistance 2.53e-2 -capacitance 1.67e-1
 }
 
 proc load_checkpoint {stage {name ""}} {
