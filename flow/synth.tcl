@@ -52,8 +52,34 @@ setattr -mod -set keep_hierarchy 1 {*}$units
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
-synth -top $design -flatten -noabc -run :fine
-synth -top $design -flatten -noabc -run fine:check
+# The passes of synth -flatten -noabc, with -keepdc on every optimization.
+# Flops without a reset start at any value, and the sign-off RTL comparison
+# starts both designs from the same arbitrary state, so flops of equal input
+# must not be merged. Register arrays are mapped to flops before the memory
+# passes, which would widen or narrow them and renumber their bits.
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+opt_clean
+
+opt -fast -full -keepdc
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+check
 
 # Flops take the name of the register bit they hold, so equivalence and the
 # stage slack table can find them.
