@@ -147,3 +147,78 @@ scheme = "qualified"
 from   = ["u_crossing.readback_valid_reg", "u_crossing.readback_data[*]_reg", "u_crossing.tag_address[*]_reg", "u_crossing.tag_command[*]_reg"]
 to     = ["u_ring.out_data[*]_reg"]
 reason = "the read-back words change only while the synchronized valid bit is clear, and the ring substitutes them only while it is set"
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# Each patch puts back a fault that a finding of the Wicker-TGE Design Review
+# removed, and the bench run that covers the finding must fail with it.
+[[fault]]
+name  = "dr1_bypass"
+patch = "tests/cases/faults/dr1_bypass.patch"
+fails = "bench:run/test=heap_stress"
+
+[[fault]]
+name  = "dr2_pop_gate"
+patch = "tests/cases/faults/dr2_pop_gate.patch"
+fails = "bench:run/test=min_gap_saturated"
+
+[[fault]]
+name  = "dr3_first_pop"
+patch = "tests/cases/faults/dr3_first_pop.patch"
+fails = "bench:run/test=start_order_range"
+
+[[fault]]
+name  = "dr4_ready"
+patch = "tests/cases/faults/dr4_ready.patch"
+fails = "bench:run/test=stalls"
+
+[[fault]]
+name  = "dr5_range"
+patch = "tests/cases/faults/dr5_range.patch"
+fails = "bench:run/test=start_order_range"
+
+[[fault]]
+name  = "dr6_stop"
+patch = "tests/cases/faults/dr6_stop.patch"
+fails = "bench:run/test=start_stop_access"
+
+[[fault]]
+name  = "dr7_access"
+patch = "tests/cases/faults/dr7_access.patch"
+fails = "bench:run/test=start_stop_access"
+
+[[fault]]
+name  = "dr8_readback"
+patch = "tests/cases/faults/dr8_readback.patch"
+fails = "bench:run/test=ring_commands"
+
+[[fault]]
+name  = "dr13_ram_write"
+patch = "tests/cases/faults/dr13_ram_write.patch"
+fails = "bench:run/test=ring_commands"
+
+[[fault]]
+name  = "rc1_plan_gate"
+patch = "tests/cases/faults/rc1_plan_gate.patch"
+fails = "bench:run/test=start_order_range"
+
+[[fault]]
+name  = "rc2_hop_count"
+patch = "tests/cases/faults/rc2_hop_count.patch"
+fails = "bench:run/test=ring_commands"
+
+[[fault]]
+name  = "rc3_framing"
+patch = "tests/cases/faults/rc3_framing.patch"
+fails = "bench:run/test=reset_in_traffic"
+
+[[fault]]
+name  = "rc3_header"
+patch = "tests/cases/faults/rc3_header.patch"
+fails = "bench:run/test=reset_in_traffic"
+
+[[fault]]
+name  = "rc4_burst_last"
+patch = "tests/cases/faults/rc4_burst_last.patch"
+fails = "bench:run/test=event_arithmetic"

@@ -35,7 +35,7 @@ sim_files=()
 for file in sim/*.v; do
   [ -e "$file" ] && sim_files+=("$file")
 done
-icg_model=tb/dev/ICGx2_ASAP7_75t_L.v
+icg_model=sim/ICGx2_ASAP7_75t_L.sv
 
 usage() {
   echo "usage: tb/run.sh [--lint | --selftest | --build] [TEST ...]"

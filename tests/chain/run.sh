@@ -15,11 +15,11 @@ for file in sim/*.v; do
   [ -e "$file" ] && sim_files+=("$file")
 done
 
-# Clock gates run on the development model of the cell
+# Clock gates run on the model of the cell
 mkdir -p "$out"
 if ! verilator --binary --timing -Wno-fatal -j "$threads" --top-module tge_chain_tb \
     -Itb --Mdir "$out/obj" -o tge_chain_tb \
-    tests/chain/tge_chain_tb.sv rtl/*.sv "${sim_files[@]}" tb/dev/ICGx2_ASAP7_75t_L.v \
+    tests/chain/tge_chain_tb.sv rtl/*.sv "${sim_files[@]}" sim/ICGx2_ASAP7_75t_L.sv \
     > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -20
   echo "chain bench build failed, see $out/build.log"

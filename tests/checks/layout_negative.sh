@@ -60,6 +60,12 @@ edited stage_rename stage_rename 'FAIL stage_balance: stage s12 has no registers
 SIGNOFF_OUT=$scratch/no_signoff \
   expect no_spef 'FAIL stage_balance: no SPEF at' checks/stage_balance.sh
 
+# The slack table shares the stage code and writes nothing when it fails.
+edited table_stage_rename stage_rename 'FAIL stage_table: stage s12 has no registers in u_event' \
+  stage_table negative "$scratch/stage_slack.rst"
+SIGNOFF_OUT=$scratch/no_signoff \
+  expect table_no_spef 'FAIL stage_table: no SPEF at' checks/stage_table.sh negative "$scratch/stage_slack.rst"
+
 edited bus_third_flop bus_flop 'FAIL latency: through bus: pbus_in\[5\] passes register 3 at extra_bus_flop' latency
 edited event_stages event_stages 'FAIL latency: pop to reinsertion takes 16 cycles' latency
 edited ring_flops ring_flops 'FAIL review_counts: ring_clk flops [0-9]+, more than the planned 110' review_counts

@@ -6,8 +6,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist=${1:-$root/tests/checks/scan_shift_fixture.v}
-report=${2:-$root/tests/checks/scan_shift_fixture.rpt}
+netlist=${1:-$root/tests/cases/scan_shift_fixture.v}
+report=${2:-$root/tests/cases/scan_shift_fixture.rpt}
 out=${SCAN_SHIFT_NEGATIVE_DIR:-$root/build/checks/scan_shift_negative}
 check=scan_shift
 source "$root/tests/checks/negative_lib.sh"

@@ -20,7 +20,7 @@ verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
   "$rtl/tge_reset_synchronizer.sv" \
   "$rtl/tge_output.sv" \
   "$rtl/tge_control.sv" \
-  "$here/ICGx2_ASAP7_75t_L.sv" \
+  "$root/sim/ICGx2_ASAP7_75t_L.sv" \
   "$here/stub_heap.sv" \
   "$here/stub_event.sv" \
   "$here/tb_control.sv" > "$build/build.log" 2>&1 || { tail -n 40 "$build/build.log"; exit 1; }

@@ -19,7 +19,7 @@ verilator --binary --timing --assert -j 4 \
   --top-module tb_event \
   --Mdir "$out_dir/obj" -o tb_event \
   "$repo/tests/event/tb_event.sv" \
-  "$repo/tests/event/ICGx2_ASAP7_75t_L.sv" \
+  "$repo/sim/ICGx2_ASAP7_75t_L.sv" \
   "$repo/sim/fake_ram_model.v" \
   "$repo/sim/fakeram_256x128.v" \
   "$repo/sim/fakeram_256x64.v" \

@@ -20,7 +20,7 @@ MODELS := $(ROOT)/sim/fake_regfile_model.v \
           $(ROOT)/sim/fakeregfile_32x46.v \
           $(ROOT)/sim/fakeregfile_64x64.v \
           $(ROOT)/sim/fakeregfile_128x64.v \
-          $(CURDIR)/ICGx2_ASAP7_75t_L.sv
+          $(ROOT)/sim/ICGx2_ASAP7_75t_L.sv
 
 BENCH := $(CURDIR)/heap_reference_pkg.sv $(CURDIR)/tb_heap.sv
 

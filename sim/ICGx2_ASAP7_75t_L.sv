@@ -1,6 +1,8 @@
 // ============================================================================
-// ICGx2_ASAP7_75t_L.sv : behavioural clock gate cell for unit benches
+// ICGx2_ASAP7_75t_L.sv : clock gate cell model for RTL benches
 // ============================================================================
+// The file ends in .sv so that the gate-level checks, which take sim/*.v with
+// cell models made from Liberty, do not read a second model of the cell.
 
 module ICGx2_ASAP7_75t_L (
   input  logic CLK,
@@ -13,10 +15,10 @@ module ICGx2_ASAP7_75t_L (
 
   always_latch begin
     if (!CLK) begin
-      enable_latch = ENA || SE;
+      enable_latch = ENA | SE;
     end
   end
 
-  assign GCLK = CLK && enable_latch;
+  assign GCLK = CLK & enable_latch;
 
 endmodule
