@@ -262,9 +262,12 @@ Wicker-TGE statement of work, Physical requirements. The 15-tick minimum gap
 ensures that the stream's next departure lies beyond the 14 cycles that it
 spends in flight.
 
-Every register of the pipeline ends in ``_sN``, where ``N`` is the cycle of
-the table whose logic it captures (for example ``time_s11``). The per-stage
-slack table is made from these names in the timing reports. The stage
+Every register of the pipeline ends in ``_sN``, where ``N`` is one more than
+the cycle of the table whose logic it captures (for example
+``low_time_s11``, the low half of the time add of cycle 10). Stage ``sN`` of
+the per-stage slack table is made from these names in the timing reports,
+together with the macro inputs captured at the same edge, and stage s13 is
+the reinsertion, every path that starts at an ``_s12`` register. The stage
 boundaries are moved at the trial placement until the worst setup slacks of
 the logic stages, macro reads aside, lie within 95 ps of each other.
 
