@@ -22,25 +22,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# Rails on M1 and M2, M5 and M6 straps at the platform's pitch, and sparse
-# M7 straps that carry the bump straps down.
+# Rails on M1 and M2, and M5 and M6 straps at 5.4 um. The M7 straps, 5.4 um
+# apart on each rail, bring the top mesh within 2.7 um of any point of an
+# M6 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
-# M8 and M9 straps, 1.6 um wide, pass under every bump site. Each rail's
-# bumps stand on a square grid of BUMP_PITCH, and the other rail's grid is
-# offset by half a pitch both ways, so the straps alternate at half the
-# pitch. The offsets, measured from the core corner, also put straps over
-# the register file islands.
+# The M8 and M9 mesh has TOP_STRAPS straps of each rail in every bump pitch,
+# 1.6 um wide. Each rail's bumps stand on a square grid of BUMP_PITCH and the
+# other rail's grid is offset by half a pitch both ways, so an odd count puts
+# a strap of the right rail under every bump column and row. The strap pitch
+# is rounded to the nanometre, and the mesh is aligned on the bump column and
+# row nearest the core's centre, so the straps under the bumps lie within
+# 10 nm of the bump lattice.
 set pitch   $::env(BUMP_PITCH)
-set spacing [expr {$pitch / 2 - 1.6}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $spacing -pitch $pitch -offset $::env(BUMP_OFFSET_Y)
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $spacing -pitch $pitch -offset $::env(BUMP_OFFSET_X)
+set step    [expr {round($pitch / $::env(TOP_STRAPS) * $dbu) / double($dbu)}]
+set spacing [expr {$step / 2 - 1.6}]
+set width   [expr {double([$core dx]) / $dbu}]
+set height  [expr {double([$core dy]) / $dbu}]
+foreach {layer start size} [list M8 $::env(BUMP_OFFSET_Y) $height M9 $::env(BUMP_OFFSET_X) $width] {
+  set anchor [expr {$start + $pitch * round(($size / 2 - $start) / $pitch)}]
+  set offset [expr {$anchor - $step * floor($anchor / $step)}]
+  add_pdn_stripe -grid core -layer $layer -width 1.6 -spacing $spacing -pitch $step -offset $offset
+}
 
 # Via arrays between M6 and M7 and between M8 and M9 are spread out, since
 # pdngen's default arrays break the cut spacing rules there.
@@ -56,47 +65,61 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # The macros' supply pins are M4 bars across their width. M5 straps over
 # each macro reach them and join the core grid's M6, which runs on over
-# the macros. A macro grid of its own on M6 would stay inside the macro and
-# miss the sparse M7 straps over a narrow register file.
-set macro_cells {}
+# the macros. The register files draw several milliwatts each on small
+# outlines, so their M5 straps stand 1.08 um apart on each rail, which gives
+# every supply bar five or more vias.
+set rams     {}
+set regfiles {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_cells [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master]} {
+    lappend rams $master
+  } elseif {[string match fakeregfile* $master]} {
+    lappend regfiles $master
   }
 }
 
-define_pdn_grid -name macros -macro -cells [lsort -unique $macro_cells] -voltage_domains CORE \
+define_pdn_grid -name rams -macro -cells [lsort -unique $rams] -voltage_domains CORE \
   -halo {2 2 2 2} -grid_over_boundary
-add_pdn_stripe  -grid macros -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_stripe  -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+
+define_pdn_grid -name regfiles -macro -cells [lsort -unique $regfiles] -voltage_domains CORE \
+  -halo {2 2 2 2} -grid_over_boundary
+add_pdn_stripe  -grid regfiles -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
 
 # ----------------------------------------------------------------------------
-# Islands under the bump straps
+# Register-file islands
 # ----------------------------------------------------------------------------
+# Every register file must have an M7 and an M8 strap of each rail across it.
 foreach inst [$block getInsts] {
   if {![string match fakeregfile* [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
-  set covered 0
   foreach net {VDD VSS} {
+    set crossing {}
     foreach swire [[$block findNet $net] getSWires] {
       foreach wire [$swire getWires] {
-        if {[$wire isVia] || [[$wire getTechLayer] getName] ni {M8 M9}} {
+        if {[$wire isVia]} {
           continue
         }
         if {[$wire xMin] < [$box xMax] && [$box xMin] < [$wire xMax] &&
             [$wire yMin] < [$box yMax] && [$box yMin] < [$wire yMax]} {
-          set covered 1
+          lappend crossing [[$wire getTechLayer] getName]
         }
       }
     }
-  }
-  if {!$covered} {
-    utl::error FLW 60 "no M8 or M9 strap crosses [$inst getName]"
+    foreach layer {M7 M8} {
+      if {$layer ni $crossing} {
+        utl::error FLW 60 "no $layer strap of $net crosses [$inst getName]"
+      }
+    }
   }
 }
 
