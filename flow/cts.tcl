@@ -32,10 +32,6 @@ utl::info FLW 100 "[llength $macro_clocks] macro clock pins held out of the tree
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# The platform estimates clock wires at M2-like resistance. The trunks are
-# routed on M5 and above, so the tree is built for M5.
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-
 clock_tree_synthesis \
   -root_buf   $::env(CTS_ROOT_BUFFER) \
   -buf_list   $::env(CTS_BUFFERS) \
@@ -45,33 +41,115 @@ clock_tree_synthesis \
   -balance_levels
 
 # ----------------------------------------------------------------------------
+# Leaf buffers
+# ----------------------------------------------------------------------------
+# The tree builder clusters the sinks only of nets with 200 registers or
+# more, so the trees below most clock gates end in branch buffers that reach
+# registers up to 70 um away. Routed, such stubs gave up to 227 ps of clock
+# slew. Every register therefore takes a leaf buffer of its own cluster, cut
+# by halves until it is small and short enough. All registers gain the same
+# stage, so the tree's balance holds.
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [$db findMaster $::env(CTS_LEAF_BUFFER)]
+set leaf_size   $::env(CTS_LEAF_SIZE)
+set leaf_span   [expr {round($::env(CTS_LEAF_SPAN) * $dbu)}]
+
+proc clusters {points size span} {
+  set pending [list $points]
+  set found {}
+  while {[llength $pending]} {
+    set points [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $size && $width + $height <= $span} {
+      lappend found $points
+      continue
+    }
+    set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $points] / 2}]
+    lappend pending [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]
+  }
+  return $found
+}
+
+proc clock_buffer {name master x y input output} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+set sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      dict lappend sinks [$iterm getNet] [list $x $y $iterm]
+    }
+  }
+}
+
+set leaves 0
+set leaf_parents {}
+dict for {net points} $sinks {
+  foreach cluster [clusters $points $leaf_size $leaf_span] {
+    set xs [lmap point $cluster {lindex $point 0}]
+    set ys [lmap point $cluster {lindex $point 1}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    set leaf [odb::dbNet_create $block clkleaf_$leaves]
+    $leaf setSigType CLOCK
+    clock_buffer clkleaf_buffer_$leaves $leaf_master $x $y $net $leaf
+    foreach point $cluster {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr leaves
+  }
+  dict set leaf_parents [$net getName] 1
+}
+utl::info FLW 104 "$leaves leaf buffers below [dict size $leaf_parents] tree nets"
+
+# ----------------------------------------------------------------------------
 # Macro clock pins joined to the tree
 # ----------------------------------------------------------------------------
-# Each pin takes the nearest leaf net below the net that it came from, so
-# that the macro is clocked like the flops beside it.
-proc leaf_nets {net} {
-  set leaves {}
+# Each macro takes a leaf buffer of its own on the nearest net that feeds
+# leaf buffers below the net that it came from, so that it is clocked at
+# the registers' depth. A gate that clocks macros only has no such net, and
+# its macros hang on the gate's output through the same buffer.
+set macro_master [$db findMaster $::env(CTS_MACRO_BUFFER)]
+
+proc parent_nets {net parents} {
+  set found {}
   set pending [list $net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set buffered 0
+    if {[dict exists $parents [$net getName]]} {
+      lappend found $net
+    }
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![$iterm isInputSignal] || ![string match *BUF* [$master getName]]} {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match *BUF* [[$inst getMaster] getName]] || [string match clkleaf_* [$inst getName]]} {
         continue
       }
-      set output [[[$iterm getInst] findITerm Y] getNet]
+      set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend pending $output
-        set buffered 1
       }
     }
-    if {!$buffered} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $found
 }
 
 proc driver_location {net} {
@@ -83,25 +161,30 @@ proc driver_location {net} {
   return ""
 }
 
+set index 0
 foreach entry $macro_clocks {
   lassign $entry iterm name
   set net [$block findNet $name]
   lassign [lrange [$iterm getAvgXY] 1 2] x y
   set best $net
   set best_distance ""
-  foreach leaf [leaf_nets $net] {
-    set point [driver_location $leaf]
+  foreach parent [parent_nets $net $leaf_parents] {
+    set point [driver_location $parent]
     if {$point eq ""} {
       continue
     }
     set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $parent
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  set leaf [odb::dbNet_create $block clkleaf_macro_$index]
+  $leaf setSigType CLOCK
+  clock_buffer clkleaf_macro_buffer_$index $macro_master $x $y $best $leaf
+  $iterm connect $leaf
   utl::info FLW 101 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  incr index
 }
 
 # ----------------------------------------------------------------------------
@@ -110,8 +193,9 @@ foreach entry $macro_clocks {
 # Chains stitched by location cross leaf nets of the tree at almost every
 # flop, and the skew between leaves cost over 3,700 hold buffers on scan
 # inputs in the first full pass. Each chain keeps its flops, which are now
-# grouped by leaf net: groups follow the old order by their mean position
-# and keep it inside, so the route stays about the same.
+# grouped by the tree net above their leaf buffers, whose leaves arrive
+# within a few ps of each other. Groups follow the old order by their mean
+# position and keep it inside, so the route stays about the same.
 # The next scan input or the chain's output buffer from a net, through any
 # buffers that repair put in between
 proc scan_load {net output_pin} {
@@ -138,6 +222,16 @@ proc scan_load {net output_pin} {
   utl::error FLW 102 "no scan input or chain end after [$net getName]"
 }
 
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkleaf_* [[$iterm getInst] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
 set report [open $out/chains.rpt w]
 puts $report [format "%-6s %-9s %7s  %-40s %s" Chain Clock Length First Last]
 for {set chain 0} {$chain <= $::env(SCAN_CORE_CHAINS)} {incr chain} {
@@ -160,7 +254,7 @@ for {set chain 0} {$chain <= $::env(SCAN_CORE_CHAINS)} {incr chain} {
   set groups {}
   set index 0
   foreach inst $flops {
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+    dict lappend groups [clock_group $inst] [list $index $inst]
     incr index
   }
   set order {}
@@ -207,7 +301,7 @@ for {set chain 0} {$chain <= $::env(SCAN_CORE_CHAINS)} {incr chain} {
   set clock [expr {$chain == $::env(SCAN_CORE_CHAINS) ? "ring_clk" : "clk"}]
   puts $report [format "%-6d %-9s %7d  %-40s %s" $chain $clock [llength $flops] \
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]
-  utl::info FLW 103 "chain $chain: [llength $flops] flops in [dict size $groups] leaf groups"
+  utl::info FLW 103 "chain $chain: [llength $flops] flops in [dict size $groups] clock groups"
 }
 close $report
 
@@ -218,6 +312,88 @@ close $report
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Leaf groups balanced at SS
+# ----------------------------------------------------------------------------
+# The trees below the gates and the register tree are balanced only coarsely
+# by the tree builder, and clk registers spread over 90 ps at SS. The leaf
+# buffers under each tree net are delayed as a group, by whole buffers in
+# front of them, up to the arrival that a quarter of the registers reach.
+# Late groups stay as they are. Clock gates keep their place in the tree,
+# since their registers are balanced through their own leaves.
+set delay_master [$db findMaster $::env(CTS_LEAF_BUFFER)]
+set macro_masters [lmap entry $macro_clocks {[[[lindex $entry 0] getInst] getMaster] getName}]
+
+proc group_arrivals {parents skip} {
+  set latencies [::clock_arrival::latencies $skip]
+  set arrival {}
+  dict for {pin corners} [dict get $latencies clk] {
+    dict set arrival [sta::sta_to_db_inst [$pin instance]] [dict get $corners ss]
+  }
+  set found {}
+  foreach parent $parents {
+    set times {}
+    foreach iterm [$parent getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clkleaf_buffer_* [$inst getName]]} {
+        continue
+      }
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[dict exists $arrival [$load getInst]]} {
+          lappend times [dict get $arrival [$load getInst]]
+        }
+      }
+    }
+    if {[llength $times]} {
+      lappend found [list $parent [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}] [llength $times]]
+    }
+  }
+  return $found
+}
+
+set parents [lmap name [dict keys $leaf_parents] {$block findNet $name}]
+set delays 0
+for {set round 0} {$round < 2} {incr round} {
+  set groups [group_arrivals $parents $macro_masters]
+  set total [tcl::mathop::+ {*}[lmap group $groups {lindex $group 2}]]
+  set count 0
+  foreach group [lsort -real -decreasing -index 1 $groups] {
+    incr count [lindex $group 2]
+    if {$count >= $total / 4} {
+      set target [lindex $group 1]
+      break
+    }
+  }
+  set added 0
+  foreach group $groups {
+    lassign $group parent arrival
+    set stages [expr {int(($target - $arrival) / $::env(CTS_DELAY_STEP) + 0.5)}]
+    if {$stages < 1} {
+      continue
+    }
+    set loads [lmap iterm [$parent getITerms] {
+      expr {[$iterm isInputSignal] && [string match clkleaf_* [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]
+    lassign [driver_location $parent] x y
+    set net $parent
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set next [odb::dbNet_create $block clkdelay_$delays]
+      $next setSigType CLOCK
+      clock_buffer clkdelay_buffer_$delays $delay_master $x $y $net $next
+      set net $next
+      incr delays
+      incr added
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lset parents [lsearch -exact $parents $parent] $net
+  }
+  utl::info FLW 105 [format "balance round %d: target %.1f ps, %d delay buffers" $round $target $added]
+  estimate_parasitics -placement
+}
 
 report_clock_skew
 report_clock_latency
@@ -231,7 +407,9 @@ report_clock_latency
 set scan_enable [get_ports $::env(SCAN_ENABLE_PORT)]
 unset_case_analysis $scan_enable
 
-repair_design
+# Routed data nets came out up to 17% over their estimated slew, so repair
+# keeps a margin below Liberty's limit.
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 

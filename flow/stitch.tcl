@@ -76,43 +76,52 @@ foreach name $unchained {
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
-# The clk flops are cut into balanced stripes from west to east. Each chain
-# climbs the west half of its stripe from the south edge, where the scan
-# ports are, and comes back down the east half.
+# The scan ports sit together on the south edge. The clk flops are cut into
+# wedges of equal count around the ports' centre, from west to east in the
+# order of the ports. Each chain runs out along the west half of its wedge
+# and back along the east half, so that its head and tail lie near its ports
+# and no long wire or weak QN has to reach them.
+set centre_x 0
+set centre_y 0
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[[0-9]+\]$} [$bterm getName]]} {
+    lassign [port_location [$bterm getName]] x y
+    set centre_x [expr {$centre_x + $x}]
+    set centre_y [expr {$centre_y + $y}]
+    incr ports
+  }
+}
+set centre_x [expr {$centre_x / $ports}]
+set centre_y [expr {$centre_y / $ports}]
+
+proc polar {points x0 y0} {
+  lmap point $points {
+    lassign $point x y inst
+    list [expr {atan2($y - $y0, $x - $x0)}] [expr {hypot($x - $x0, $y - $y0)}] $inst
+  }
+}
+
+proc out_and_back {points} {
+  set points [lsort -real -decreasing -index 0 $points]
+  set half [expr {[llength $points] / 2}]
+  set out  [lsort -real -increasing -index 1 [lrange $points 0 [expr {$half - 1}]]]
+  set back [lsort -real -decreasing -index 1 [lrange $points $half end]]
+  return [lmap point [concat $out $back] {lindex $point 2}]
+}
+
 set chains {}
-set core_points [lsort -integer -index 0 $core_points]
+set core_points [lsort -real -decreasing -index 0 [polar $core_points $centre_x $centre_y]]
 set total [llength $core_points]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $total / $core_chains}]
   set last  [expr {($chain + 1) * $total / $core_chains - 1}]
-  set stripe [lrange $core_points $first $last]
-  set half [expr {[llength $stripe] / 2}]
-  set up   [lsort -integer -increasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
-  lappend chains [lmap point [concat $up $down] {lindex $point 2}]
+  lappend chains [out_and_back [lrange $core_points $first $last]]
 }
 
-# The ring_clk flops are few and lie near the south edge, so they are
-# joined nearest first from the chain's scan input.
-lassign [port_location "scan_in\[$ring_chain\]"] x y
-set order {}
-while {[llength $ring_points]} {
-  set best 0
-  set best_distance ""
-  set index 0
-  foreach point $ring_points {
-    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  lassign [lindex $ring_points $best] x y inst
-  lappend order $inst
-  set ring_points [lreplace $ring_points $best $best]
-}
-lappend chains $order
+# The ring_clk flops are few and lie near the south edge, so they make one
+# wedge of their own.
+lappend chains [out_and_back [polar $ring_points $centre_x $centre_y]]
 
 # A chain that ends on a synchronizer's first stage would hand the
 # synchronizer's input straight to a port, so the last two flops swap.
