@@ -20,7 +20,7 @@ YOSYS    = yosys -q -c
 # A clean clone has no build link, so the folder is then made in place.
 BUILD_MADE := $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
 
-.PHONY: all synth scan floorplan macros pins taps pdn global place reports stitch cts grt drt final views gds
+.PHONY: all synth scan floorplan macros pins taps pdn global place reports stitch cts grt drt eco final views gds
 all: gds views
 
 # ----------------------------------------------------------------------------
@@ -100,13 +100,14 @@ floorplan_settings = $(openroad_settings) CORE_UTILIZATION CORE_WIDTH CORE_HEIGH
 macros_settings    = $(openroad_settings) MACRO_HALO BUS_BAND MIN_CHANNEL SOUTH_BAND FIFO_CHANNEL PAIR_GAP TABLE_GAP TABLE_LENGTH TABLE_BURST
 pins_settings      = $(openroad_settings) PIN_LAYERS_NORTH PIN_LAYERS_SIDE PIN_LAYERS_SOUTH PIN_PITCH
 taps_settings      = $(openroad_settings) TAP_CELL TAP_DISTANCE MACRO_HALO MIN_CHANNEL
-pdn_settings       = $(openroad_settings) BUMP_PITCH BUMP_OFFSET_X BUMP_OFFSET_Y MACRO_HALO
+pdn_settings       = $(openroad_settings) BUMP_PITCH BUMP_OFFSET_X BUMP_OFFSET_Y TOP_STRAPS MACRO_HALO
 global_settings    = $(openroad_settings) SCAN_ENABLE_PORT PLACE_DENSITY CELL_PADDING MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT
-place_settings     = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT SETUP_MARGIN MAX_FANOUT TREE_BUFFER
+place_settings     = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT SETUP_MARGIN MAX_FANOUT TREE_BUFFER SLEW_MARGIN
 stitch_settings    = $(openroad_settings) SCAN_ENABLE_PORT SCAN_CORE_CHAINS SCAN_PORT_BUFFER MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT
-cts_settings       = $(openroad_settings) SCAN_ENABLE_PORT SCAN_CORE_CHAINS MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT SETUP_MARGIN CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT
+cts_settings       = $(openroad_settings) SCAN_ENABLE_PORT SCAN_CORE_CHAINS MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT SETUP_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_BUFFER CTS_LEAF_SIZE CTS_LEAF_SPAN CTS_MACRO_BUFFER CTS_DELAY_STEP SLEW_MARGIN HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT
 grt_settings       = $(cts_settings)
 drt_settings       = $(openroad_settings) MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_THREADS
+eco_settings       = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT ROUTE_ITERATIONS HOLD_CELLS HOLD_BUFFER_PERCENT RCX_RULES ECO_ROUNDS ECO_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_CELL ECO_HOLD_SETUP_ROOM
 finish_settings    = $(openroad_settings) FILL_CELLS RCX_RULES
 reports_settings   = $(openroad_settings) MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT UNIT_PREFIXES
 
@@ -123,9 +124,11 @@ STITCH_OUT    = $(BUILD)/stitch/$(DESIGN).odb
 CTS_OUT       = $(BUILD)/cts/$(DESIGN).odb
 GRT_OUT       = $(BUILD)/grt/$(DESIGN).odb
 DRT_OUT       = $(BUILD)/drt/$(DESIGN).odb
+ECO_OUT       = $(BUILD)/eco/$(DESIGN).odb
 FINAL_OUT     = $(BUILD)/final/$(DESIGN).odb
 GDS_OUT       = $(BUILD)/final/$(DESIGN).gds
-VIEWS_OUT     = $(foreach corner,ss ff,$(BUILD)/final/$(DESIGN)_$(corner).lib)
+VIEWS_OUT     = $(foreach corner,ss tt ff,$(BUILD)/final/$(DESIGN)_$(corner).lib) \
+                $(foreach mode,func shift,$(BUILD)/final/$(DESIGN).$(mode).sdc)
 
 scan: $(SCAN_OUT)
 $(SCAN_OUT): $(call hashes,$(SYNTH_OUT) flow/scan.tcl) $(COMMON) $(BUILD)/settings/scan.env | $(LIBS)
@@ -175,14 +178,23 @@ drt: $(DRT_OUT)
 $(DRT_OUT): $(call hashes,$(GRT_OUT) flow/detail_route.tcl) $(COMMON) $(BUILD)/settings/drt.env | $(LIBS)
 	$(call run,drt,drt,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
 
+# The ECO reads detailed_route's options from detail_route.tcl, and times
+# the shift mode too.
+eco: $(ECO_OUT)
+$(ECO_OUT): $(call hashes,$(DRT_OUT) flow/eco.tcl flow/detail_route.tcl constraints/$(DESIGN).shift.sdc) $(COMMON) $(BUILD)/settings/eco.env | $(LIBS) $(TT_LIBS)
+	$(call run,eco,eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
+
 final: $(FINAL_OUT)
-$(FINAL_OUT): $(call hashes,$(DRT_OUT) flow/finish.tcl) $(COMMON) $(BUILD)/settings/finish.env | $(LIBS)
+$(FINAL_OUT): $(call hashes,$(ECO_OUT) flow/finish.tcl) $(COMMON) $(BUILD)/settings/finish.env | $(LIBS)
 	$(call run,finish,final,$(OPENROAD) $(FLOW_DIR)/finish.tcl)
 
 # Each corner's view in a session of its own
 views: $(VIEWS_OUT)
-$(BUILD)/final/$(DESIGN)_%.lib: $(call hashes,$(FINAL_OUT) flow/view.tcl) | $(LIBS)
+$(BUILD)/final/$(DESIGN)_%.lib: $(call hashes,$(FINAL_OUT) flow/view.tcl) | $(LIBS) $(TT_LIBS)
 	$(call run,view_$*,final,env VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) $(FLOW_DIR)/view.tcl)
+
+$(BUILD)/final/$(DESIGN).%.sdc: $(call hashes,$(FINAL_OUT) flow/mode_sdc.tcl constraints/$(DESIGN).%.sdc) | $(LIBS)
+	$(call run,sdc_$*,final,env VIEW_MODE=$* $(OPENROAD) $(FLOW_DIR)/mode_sdc.tcl)
 
 gds: $(GDS_OUT)
 $(GDS_OUT): $(call hashes,$(FINAL_OUT) flow/stream.py)

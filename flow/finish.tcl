@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-load_checkpoint drt
+load_checkpoint eco
 set ::clock_tree_built 1
 read_constraints
 
@@ -15,6 +15,11 @@ read_constraints
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# The layout is written before extraction, which reorders every wire and
+# drops the router's patches (the minimum-area and corner-spacing shapes).
+write_def $out/$design.def
+save_checkpoint
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -47,6 +52,4 @@ puts [exec cat $out/summary.rpt]
 # Views
 # ----------------------------------------------------------------------------
 write_verilog $out/$design.v
-write_def $out/$design.def
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
-save_checkpoint

@@ -33,7 +33,7 @@ unset_case_analysis $scan_enable
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 for {set round 0} {$round < 4 && [sta::worst_slack -min] < 0} {incr round} {

@@ -88,7 +88,7 @@ buffer_tree $scan_enable_net $::env(MAX_FANOUT) $::env(TREE_BUFFER) scan_enable
 set scan_enable [get_ports $::env(SCAN_ENABLE_PORT)]
 unset_case_analysis $scan_enable
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 $scan_enable
 
 # ----------------------------------------------------------------------------

@@ -54,7 +54,7 @@ export TIE_LOW        = TIELOx1_ASAP7_75t_L L
 # ----------------------------------------------------------------------------
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CORE_CHAINS = 15
-export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export UNIT_PREFIXES    = u_heap u_event u_output u_control u_ring u_crossing u_pbus u_core_reset u_ring_reset u_core_reset_in_ring u_ring_reset_in_core
 
 # ----------------------------------------------------------------------------
@@ -103,6 +103,7 @@ export TAP_DISTANCE = 25
 export BUMP_PITCH    = 50.0
 export BUMP_OFFSET_X = 10.0
 export BUMP_OFFSET_Y = 21.0
+export TOP_STRAPS    = 9
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -118,15 +119,20 @@ export CELL_PADDING     = 0
 export SETUP_MARGIN     = 20
 export MAX_FANOUT       = 24
 export TREE_BUFFER      = BUFx4_ASAP7_75t_L
+export SLEW_MARGIN      = 20
 
 # ----------------------------------------------------------------------------
 # Clock trees and repair
 # ----------------------------------------------------------------------------
-export CLOCK_WIRE_LAYER     = M5
 export CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     = 16
 export CTS_CLUSTER_DIAMETER = 30
+export CTS_LEAF_BUFFER      = BUFx4_ASAP7_75t_L
+export CTS_LEAF_SIZE        = 12
+export CTS_LEAF_SPAN        = 14
+export CTS_MACRO_BUFFER     = BUFx8_ASAP7_75t_L
+export CTS_DELAY_STEP       = 22
 export HOLD_CELLS           = */HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R
 export HOLD_MARGIN          = 10
 export HOLD_BUFFER_PERCENT  = 30
@@ -137,6 +143,21 @@ export HOLD_BUFFER_PERCENT  = 30
 export ROUTE_ITERATIONS = 64
 export ROUTE_THREADS    = 14
 export FILL_CELLS       = $(foreach vt,$(patsubst %VT,%,$(VT_FLAVOURS)),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# Timed on extracted parasitics at SS, TT and FF, as at sign-off. Hold
+# endpoints that repair leaves get a delay cell where setup at SS has the
+# room.
+export TT_LIBS              = $(addprefix $(LIB_CACHE)/,$(call kit_libs,TT))
+export ECO_ROUNDS           = 1
+export ECO_THREADS          = 14
+export ECO_SETUP_MARGIN     = 10
+export ECO_HOLD_MARGIN      = 10
+export ECO_SLEW_MARGIN      = 10
+export ECO_HOLD_CELL        = HB2xp67_ASAP7_75t_L
+export ECO_HOLD_SETUP_ROOM  = 60
 
 # ----------------------------------------------------------------------------
 # Extraction and views

@@ -1,0 +1,374 @@
+# ============================================================================
+# eco.tcl : setup, hold and slew ECO on the routed database
+# ============================================================================
+
+set_thread_count $::env(ECO_THREADS)
+
+set design $::env(DESIGN)
+set out    $::env(STAGE_DIR)
+set rounds $::env(ECO_ROUNDS)
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# The same messages as in load.tcl are silenced.
+suppress_message STA 1212
+suppress_message STA 1140
+suppress_message STA 1111
+
+# Sign-off reads the clock gates without the condition on their CLK to GCLK
+# fall arc, so the stage reads run-time copies of the SEQ views without it.
+# With the condition, a gate whose enable is held high (scan_en in the
+# shift mode) leaves its registers untimed.
+file mkdir $out/lib
+proc liberty_view {path} {
+  if {![string match *_SEQ_* [file tail $path]]} {
+    return $path
+  }
+  set copy $::out/lib/[file tail $path]
+  set file [open $path]
+  set text [read $file]
+  close $file
+  regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  return $copy
+}
+
+define_corners ss tt ff
+foreach corner {ss tt ff} libs {SS_LIBS TT_LIBS FF_LIBS} {
+  foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
+    read_liberty -corner $corner [liberty_view $lib]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+proc round_db {round} {
+  if {$round == 0} {
+    return $::env(BUILD)/drt/$::env(DESIGN).odb
+  }
+  return $::out/round$round.odb
+}
+
+# Any warning while the SDC is read stops the stage, as in load.tcl.
+proc read_constraints {sdc} {
+  set ::clock_tree_built 1
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 401 "SDC $sdc failed: $message"
+  }
+  set warnings [regexp -all -inline -line {^.*WARNING.*$} $log]
+  if {[llength $warnings]} {
+    utl::error FLW 402 "SDC $sdc gave [llength $warnings] warnings:\n[join $warnings \n]"
+  }
+}
+
+proc read_parasitics {round} {
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $::out/round$round.$corner.spef
+  }
+}
+
+proc violators {side corner} {
+  llength [find_timing_paths -path_delay $side -corner $corner \
+    -group_path_count 1000000 -endpoint_path_count 1 -slack_max -1e-3]
+}
+
+proc slew_violators {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner -max_count 1000000
+  regexp -all {VIOLATED} [sta::redirect_string_end]
+}
+
+# Setup at SS, hold at every corner and slew against Liberty at every
+# corner, as sign-off judges them
+proc figures {} {
+  set row [list \
+    [sta::worst_slack -max -corner ss] \
+    [sta::total_negative_slack -max -corner ss] \
+    [violators max ss]]
+  foreach corner {ss tt ff} {
+    lappend row [sta::worst_slack -min -corner $corner]
+  }
+  lappend row [violators min ff]
+  foreach corner {ss tt ff} {
+    lappend row [slew_violators $corner]
+  }
+  return $row
+}
+
+# ----------------------------------------------------------------------------
+# Extraction session
+# ----------------------------------------------------------------------------
+# OpenRCX drops the router's patches from the wires that it reads, so each
+# round's database is extracted in a session of its own, which also times
+# the shift mode. The main session never extracts.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  set round $::env(ECO_EXTRACT)
+  read_db [round_db $round]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+  # The rules hold one model, so every corner gets the same extraction.
+  foreach corner {ss tt ff} {
+    write_spef $out/round$round.$corner.spef
+  }
+
+  read_constraints $::env(SHIFT_SDC)
+  read_parasitics $round
+  set file [open $out/round$round.shift w]
+  puts $file [figures]
+  close $file
+  exit
+}
+
+proc extract {round} {
+  set log $::out/extract$round.log
+  if {[catch {exec env ECO_EXTRACT=$round openroad -exit -no_splash -threads $::env(ECO_THREADS) \
+         $::env(FLOW_DIR)/eco.tcl > $log 2>@1} message]} {
+    utl::error FLW 403 "extraction of round $round failed, log in $log:\n$message"
+  }
+  set file [open $::out/round$round.shift]
+  set shift [string trim [read $file]]
+  close $file
+  return $shift
+}
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
+read_db [round_db 0]
+set block [ord::get_db_block]
+
+foreach pattern $::env(REPAIR_DONT_USE) {
+  set_dont_use [get_lib_cells */$pattern]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+
+read_constraints $::env(SDC_FILE)
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set log [utl::teeStringEnd]
+if {[string trim $log] ne ""} {
+  utl::error FLW 404 "check_setup is not clean:\n$log"
+}
+
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
+
+# Detailed routing takes the routing stage's own options, read from its
+# script, so that a change there reaches the ECO too.
+set file [open $::env(FLOW_DIR)/detail_route.tcl]
+set text [read $file]
+close $file
+if {![regexp {\ndetailed_route((?:[^\n]*\\\n)*[^\n]*)} $text -> options]} {
+  utl::error FLW 405 "detail_route.tcl holds no detailed_route command"
+}
+set route_options [subst [string map [list \\\n " "] $options]]
+utl::info FLW 406 "detailed_route options: $route_options"
+
+# ----------------------------------------------------------------------------
+# Snapshots
+# ----------------------------------------------------------------------------
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+proc net_snapshot {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Leftover hold endpoints
+# ----------------------------------------------------------------------------
+# repair_timing -hold can stop with a few endpoints left (RSZ-0064). Each
+# gets a delay cell ahead of its own pin, where setup at SS leaves room.
+proc mend_hold {round} {
+  set mended 0
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max -1e-3]
+  foreach end $ends {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name $pin]
+    set setup 1e30
+    foreach path [find_timing_paths -path_delay max -to [get_pins $name] -corner ss] {
+      set setup [$path slack]
+    }
+    if {$setup < $::env(ECO_HOLD_SETUP_ROOM)} {
+      utl::warn FLW 407 "$name misses hold by [format %.1f [$end slack]] ps with [format %.1f $setup] ps of setup, left"
+      continue
+    }
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $name] \
+      -buffer_name eco${round}_hold$mended -net_name eco${round}_hold_net$mended
+    incr mended
+  }
+  utl::info FLW 408 "$mended hold endpoints mended by insert_buffer"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# An ECO's detailed_route can stop with DRT-1231 (a pin without an access
+# point) on nets that were not touched. Their wires are destroyed as well
+# and routing runs again.
+proc route {} {
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$::route_options} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231} "$message\n$log"]} {
+      utl::error FLW 409 "detailed_route failed: $message"
+    }
+    set nets {}
+    foreach word [regexp -all -inline {[^\s:,'"()]+} "$message\n$log"] {
+      set net [$::block findNet $word]
+      if {$net eq "NULL" && [set iterm [$::block findITerm $word]] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+    if {![dict size $nets]} {
+      utl::error FLW 410 "DRT-1231 names no routed net: $message"
+    }
+    utl::warn FLW 411 "DRT-1231, wires of [dict size $nets] nets destroyed: [dict keys $nets]"
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::error FLW 412 "detailed_route still fails after $attempt attempts"
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+set scan_enable [get_ports $::env(SCAN_ENABLE_PORT)]
+set table {}
+
+for {set round 0} {1} {incr round} {
+  set shift [extract $round]
+  read_parasitics $round
+  set row [figures]
+  lappend table [list $round {*}$row {*}[lrange $shift 3 5]]
+  utl::info FLW 413 [format "round %d: setup %.1f ps, hold %.1f %.1f %.1f ps, slew %d %d %d, shift hold %.1f %.1f %.1f ps" \
+    $round {*}[lindex $row 0] {*}[lrange $row 3 5] {*}[lrange $row 7 9] {*}[lrange $shift 3 5]]
+
+  set clean [expr {[lindex $row 0] >= 0 && [lindex $row 3] >= 0 && [lindex $row 4] >= 0 && [lindex $row 5] >= 0
+                   && [lindex $row 7] == 0 && [lindex $row 8] == 0 && [lindex $row 9] == 0
+                   && [lindex $shift 3] >= 0 && [lindex $shift 4] >= 0 && [lindex $shift 5] >= 0}]
+  if {$round == $rounds || $clean} {
+    break
+  }
+
+  # Repair on extracted parasitics
+  set cells_before [cell_snapshot]
+  set nets_before  [net_snapshot]
+  remove_fillers
+  global_route -start_incremental
+
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+  # scan_en is released for hold, so that shift paths are repaired too.
+  unset_case_analysis $scan_enable
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  mend_hold [expr {$round + 1}]
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  set_case_analysis 0 $scan_enable
+
+  # Only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Wires of nets whose pins changed or moved
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name pins} [net_snapshot] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
+  set destroyed 0
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 414 "round [expr {$round + 1}]: [dict size $touched] nets changed, $destroyed wires destroyed"
+
+  global_route -end_incremental
+  route
+  global_connect
+  write_db [round_db [expr {$round + 1}]]
+}
+
+# ----------------------------------------------------------------------------
+# Figures by round
+# ----------------------------------------------------------------------------
+set report [open $out/rounds.rpt w]
+puts $report [format "%-6s %9s %10s %6s   %8s %8s %8s %6s   %5s %5s %5s   %8s %8s %8s" \
+  round "setup ss" "tns ss" ends "hold ss" "hold tt" "hold ff" "ff" "slew" "" "" "shift" "" ""]
+puts $report [format "%-6s %9s %10s %6s   %8s %8s %8s %6s   %5s %5s %5s   %8s %8s %8s" \
+  "" ps ps "" ps ps ps ends ss tt ff "hold ss" "hold tt" "hold ff"]
+foreach row $table {
+  lassign $row round setup tns setup_ends hold_ss hold_tt hold_ff hold_ends slew_ss slew_tt slew_ff shift_ss shift_tt shift_ff
+  puts $report [format "%-6d %9.1f %10.1f %6d   %8.1f %8.1f %8.1f %6d   %5d %5d %5d   %8.1f %8.1f %8.1f" \
+    $round $setup $tns $setup_ends $hold_ss $hold_tt $hold_ff $hold_ends $slew_ss $slew_tt $slew_ff $shift_ss $shift_tt $shift_ff]
+}
+close $report
+puts [exec cat $out/rounds.rpt]
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/hold.rpt
+write_db  $out/$design.odb
+write_sdc $out/$design.sdc
