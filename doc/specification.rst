@@ -347,6 +347,15 @@ The through bus, the output register and the FIFO are not gated. The SRAM and
 register-file clock pins join the register tree after it is built, so the
 tree is balanced on the registers alone.
 
+The tree builder clusters the sinks only of nets with many registers, and
+left most gated groups on long branch wires. After it has run, every
+register therefore gets a leaf buffer (``BUFx4``, at most 12 registers
+within 14 um), each macro clock pin gets a ``BUFx8`` of its own on the
+nearest net that feeds leaf buffers, and the leaf groups under each tree net
+are delayed in whole buffers until they arrive with the latest quarter of
+the registers at SS. Gated and free groups, and the port registers of every
+edge, are balanced in this one step. The clock-pin slew limit is 60 ps.
+
 ``ring_clk`` has a small tree at the south edge for about 110 flops. Its
 300 ps hold uncertainty makes hold repair expensive, so ring-domain hold
 repair may use the HB delay cells, and its cell count is reported in the run
@@ -453,10 +462,11 @@ are never shorter than 16 ``clk`` cycles.
 
 Full scan uses SDFH flops in 16 chains, which are stitched by placement in
 the layout flow after detailed placement. The ``clk`` flops are cut into 15
-stripes of equal count from west to east. Each chain climbs the west half of
-its stripe from the scan ports on the south edge and returns down the east
-half. Chain 15 joins the ``ring_clk`` flops nearest first from its scan
-input. A chain whose last flop would be a synchronizer's first stage has its
+wedges of equal count around the centre of the scan ports on the south edge,
+from west to east. Each chain runs out along one half of its wedge and back
+along the other, so that its head and tail lie near its ports. The
+``ring_clk`` flops make the wedge of chain 15. After the clock tree is built,
+each chain is regrouped by the tree net above its leaf buffers. A chain whose last flop would be a synchronizer's first stage has its
 last two flops swapped. The chains as built are listed below.
 
 .. table:: Scan chains
@@ -561,19 +571,41 @@ about 0.42 um (nine M4 or seven M6 tracks).
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The bus crosses on
 M4 and M6, and on M6 alone over the macros, whose obstructions end at M4. The
-core height gives 115.1 / 0.064 = 1,798 M6 tracks. The platform's M6 straps
-take about 12 of the 67 tracks in each 4.32 um pitch, which leaves about
-1,500. The 272 bus bits routed on M6 use 18% of them, and all 544 bits over a
-macro would use 36%.
+core height gives 115.1 / 0.064 = 1,798 M6 tracks. The M6 straps take about
+12 of the 84 tracks in each 5.4 um pitch, which leaves about 1,540. The 272
+bus bits routed on M6 use 18% of them, and all 544 bits over a macro would
+use 35%. The M7 straps of section 10.6 take about 15% of the M7 capacity,
+which carries under 2% of the routing.
 
 10.6 Power grid
 ---------------
 
-The grid has M1 and M2 rails, M5 and M6 straps at the platform's pitch
-(2.16 um and 4.32 um), sparse M7 straps, and 1.6 um M8 and M9 straps. An M9
-strap runs under every bump column and an M8 strap along every bump row, and
-further M8 and M9 straps pass over the register-file islands. The macro grids
-reach the macros' M4 supply pins.
+The grid is given in the table below. The M8 and M9 mesh has nine straps of
+each rail in every 50 um bump pitch, aligned on the bump column and row
+nearest the core's centre, so that a strap of the right rail runs within
+10 nm of every bump column and row (50/9 um is rounded to the nanometre).
+Every register file has at least one M7 and one M8 strap of each rail across
+it, and the grid stage stops if one has not. The macro grids reach the
+macros' M4 supply pins.
+
+.. table:: Power grid
+
+   ===========  ==========  ====================  ==========================================
+   Layer        Width (um)  Pitch per rail (um)   Where
+   ===========  ==========  ====================  ==========================================
+   M1, M2       0.018       0.54                  Rails on every row
+   M5           0.12        5.4                   Core
+   M5           0.12        2.7                   SRAMs, 2 um halo
+   M5           0.12        1.08                  Register files, 2 um halo
+   M6           0.288       5.4                   Core, over the macros too
+   M7           0.544       5.4                   Core, rails interleaved
+   M8, M9       1.6         5.556                 Core, nine a bump pitch
+   ===========  ==========  ====================  ==========================================
+
+The drop found on the first full pass came mostly from sparse M7 straps (one
+a rail every 21.6 um) and from two VDD M8 rows, so those layers carry the
+density. The M6/M7 vias use a cut pitch of 0.078 um and the M8/M9 vias
+0.114 um, since the default arrays break the deck's cut spacing.
 
 For the IR-drop analysis each rail is fed at bump sites 50 um apart, the
 sites of one rail offset from the other's by 25 um in both directions. The
