@@ -220,6 +220,12 @@ SIGNOFF_JOBS ?= 8
 signoff: $(GDS_OUT) $(VIEWS_OUT)
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) checks/signoff.sh
 
+# The per-stage slack table of the hand-off, from the layout that make
+# signoff has timed: make stage-table RUN=R8
+.PHONY: stage-table
+stage-table:
+	checks/stage_table.sh "$(RUN)" doc/stage_slack.rst
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

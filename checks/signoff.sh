@@ -49,6 +49,7 @@ final=$build/final/wicker_tge.v
 check layout     checks/layout.sh
 check scan_shift checks/scan_shift.sh "$final" "$build/cts/chains.rpt"
 check four_state checks/four_state.sh "$final"
+check stage_table checks/stage_table.sh "${STAGE_RUN:-this build}" "$out/stage_slack.rst"
 
 # Each own check must also fail on a broken input.
 check layout_negative     tests/checks/layout_negative.sh
