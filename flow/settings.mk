@@ -151,7 +151,11 @@ export FILL_CELLS       = $(foreach vt,$(patsubst %VT,%,$(VT_FLAVOURS)),FILLER_A
 # endpoints that repair leaves get a delay cell where setup at SS has the
 # room.
 export TT_LIBS              = $(addprefix $(LIB_CACHE)/,$(call kit_libs,TT))
-export ECO_ROUNDS           = 1
+# A round on R8's routed database lost 18.8 ps of setup on rerouted nets and
+# left 284 routing violations, clock nets of the double-spacing rule against
+# the rails, so the stage runs no round and only extracts and times the
+# routed database, until its rerouting keeps the clock nets.
+export ECO_ROUNDS           = 0
 export ECO_THREADS          = 14
 export ECO_SETUP_MARGIN     = 10
 export ECO_HOLD_MARGIN      = 10
