@@ -98,14 +98,6 @@ text   = ["default: begin"]
 reason = "The ring side loads the held word only with the header, data or overrun code and toggles only with such a load, so the crossing never takes a word of code 0."
 
 # ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["desc_data[102]", "desc_data[103]"]
-reason = "the descriptor's stream field is 10 bits wide and zero-extended from the 8-bit index of 256 streams (Interface Specification, descriptor format)"
-
-# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 # Resets assert asynchronously and release through two flops of each
