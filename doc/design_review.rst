@@ -212,3 +212,151 @@ the status column says whether that test or run passes.
        packet, and the new count saturates to 1 to 65,535.
      - Bench run ``event_arithmetic``: burst values 0, 1, 65,535 and 65,536
      - Passes
+
+Findings on the first full pass
+===============================
+
+The layout of run R7 was read against the targets. The findings below are
+numbered FP-1 to FP-12, and each names the run that covers it.
+
+.. list-table:: Findings on the first full pass
+   :header-rows: 1
+   :widths: 7 38 9 30 12 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - FP-1
+     - Setup -68.2 ps at SS after extraction (R7, 129 endpoints), from the
+       event write-back word into the parking buffer's order matrix: the word
+       travels from the event pipeline to the heap and feeds eight 36-bit
+       compares in the same cycle, and its launch group was clocked 86 ps after
+       the capture group.
+     - Serious
+     - A copy of the reinsertion stream and key on a clock gate of its own,
+       placed beside the parking buffer (Specification, section 5), so the
+       state word no longer drives the compares. The gated groups are balanced
+       by the tree of FP-3, and the rest is left to the ECO stage.
+     - Sign-off slack and the stage table of R8: the write-back path (s13) has
+       +2.7 ps, and the worst setup path of the block moved into the heap
+       (-26.4 ps)
+     - Passes
+   * - FP-2
+     - Extraction lost 81 ps against the global-route estimate (R7), so repair
+       before routing worked on the wrong paths.
+     - Serious
+     - Global route times propagated clocks (it had timed ideal clocks, the
+       main cause: +58.6 ps mean error on the worst 100 endpoints against +6.5
+       ps with propagated clocks), and the placement estimate takes wire values
+       fitted to OpenRCX on the worst paths' nets (+78.7 ps down to +25.3 ps).
+     - R7e trial and R8: global route read -16.8 ps against -26.4 ps extracted,
+       where R7 lost 81 ps
+     - Passes
+   * - FP-3
+     - Clock-pin slew up to 226.7 ps at TT against 60 ps in the deepest gated
+       groups, and hold misses between gated stage groups (-57.3 ps at FF): the
+       gates drove their groups without a tree below them.
+     - Serious
+     - Leaf buffers under every tree net (at most 12 registers within 14 um),
+       and the leaf groups delayed in whole buffers to the latest quarter of
+       the registers at SS (Specification, section 7.2).
+     - Sign-off clocks check of R8: clock-pin slew met at every corner; hold
+       misses between gated groups gone (the hold misses left are ring scan
+       hops and heap address registers)
+     - Passes
+   * - FP-4
+     - Port skew 69.1 ps against 47.2 ps at the through bus's stage-2 flops on
+       the east band, which hung off a branch net 74 um long.
+     - Serious
+     - The same leaf and balancing step as FP-3, which puts every port register
+       within the window of the mean.
+     - Sign-off clocks check of R8: 79.8 ps at SS, 75.7 at TT, 74.3 at FF,
+       through-bus stage-2 flops late
+     - Open
+   * - FP-5
+     - 3,795 hold cells, and 1,318 on paths captured by ring_clk flops against
+       the plan's budget of about 1,000 (DR-9).
+     - Minor
+     - Skew removed by FP-3 and FP-4, chains regrouped by the net above the
+       leaves, HB cells for hold repair, and hold repaired at SS, TT and FF in
+       the ECO stage. With 300 ps of hold uncertainty each ring input needs
+       about six HB4 cells, which skew cannot remove.
+     - Own review-count check of R8: 3,884 hold cells, 1,328 on ring_clk paths
+       against 1,100; sign-off hold -20.9 ps at FF with no ECO round (R8a was
+       rejected)
+     - Open
+   * - FP-6
+     - 57 pins over Liberty's 320 ps at SS, worst 373 ps at a scan input: chain
+       heads and tails lay up to 111 um from their ports.
+     - Minor
+     - Chains cut into wedges around the scan ports and run out and back, BUFx4
+       port buffers, and a 20% slew margin in repair at placement and global
+       route.
+     - Sign-off electrical check of R8: 54 pins over at SS (worst 420 ps in
+       u_control), 15 at TT and FF
+     - Open
+   * - FP-7
+     - Static IR drop 12.7% on VDD and 5.6% on VSS against 3% per rail; 56.6 of
+       the 88.9 mV lay in M7 straps 21.6 um apart per rail.
+     - Serious
+     - M7 at 5.4 um per rail, an M8/M9 mesh of nine straps per rail in every
+       bump pitch, M5 at 1.08 um over the register files (Specification,
+       section 10.6). The bump map is unchanged.
+     - R7c trial and sign-off ir check of R8: 2.52% on VDD and 1.66% on VSS;
+       grid check passes
+     - Passes
+   * - FP-8
+     - Minimum-area, corner-spacing and V1-enclosure violations on the routed
+       layout although detailed routing reported none.
+     - Serious
+     - The finish stage wrote the layout after OpenRCX, which drops every
+       router patch. It now writes it after fill and before extraction, and the
+       ECO stage extracts in a session of its own. The missing V1 default via
+       was a false lead (the lowest routing layer is M2).
+     - R7a trial and sign-off routing and drc checks of R8: 0 rule markers, 0
+       DRC markers judged (52 of 260 windows)
+     - Passes
+   * - FP-9
+     - 16 M2 wires of the database missing from the GDS, where KLayout's DEF
+       reader joins paths whose end segment is shorter than the extension.
+     - Serious
+     - The stream writes every routed segment as a path of its own with the
+       extensions of its own points.
+     - R7b trial and sign-off lvs check of R8
+     - Passes
+   * - FP-10
+     - 3,500 registers reported unlike the RTL and 118 without a partner while
+       all outputs prove equal.
+     - Serious
+     - Synthesis merged reset-less flops of equal input and reshaped the
+       parking buffer's arrays. Every optimization now runs with -keepdc and
+       arrays map to flops first. The sign-off command was not at fault.
+     - R7f trial and sign-off rtl check of R8: every register and macro input
+       proved
+     - Passes
+   * - FP-11
+     - Worst setup slacks of the event pipeline's logic stages spread 300.1 ps
+       (s2 +287.8 to s8 -12.4), against 95 ps.
+     - Minor
+     - The stage table counts the macro inputs captured in a stage and the
+       reinsertion stage s13 (R7 under this definition: 187.2 ps). The
+       generators step a cycle early, so the draw is one XOR of the stepped
+       state (the table-address path of s4 had 19 ps), and the reinsertion key
+       has its own copy (FP-1).
+     - Own stage-balance check and stage table of R8: 113.3 ps (s13 +2.7 to s11
+       +116.0), 77.5 ps at placement
+     - Open
+   * - FP-12
+     - Most cells of the layout picture were unnamed logic, test inputs lay
+       outside tests/cases, and the clock-gate model existed four times.
+     - Minor
+     - Each unit stays a module until mapping and names its cells
+       (u_heap._1234_), the picture colours every cell by unit or by the flow's
+       cell kind with a legend, the scan-shift fixture moved to tests/cases,
+       and one clock-gate model lies in sim/.
+     - runs/layout_final.png of R8, unit benches and the top bench with the one
+       model
+     - Passes

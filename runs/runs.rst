@@ -98,12 +98,43 @@ at FF. The DRC count is the sum of the kit deck's findings on the GDS.
      - 14,914
      - 8,542
      - r7_first_full_pass.rst
+   * - R7a to R7g
+     - working tree
+     - Trials on R7's databases: routing check, stream, grid, tree, wire parasitics, RTL comparison, ECO
+     - -42.7 (tree, estimate)
+     - 
+     - -26.4 (tree, estimate)
+     - 0
+     - 0 (R7a)
+     - 
+     - r7_trials.rst
+   * - R8
+     - a89b73b
+     - GDS and sign-off, no ECO round, SIGNOFF FAIL
+     - -26.4
+     - -87.5
+     - -20.9
+     - 0
+     - 0
+     - 9,269
+     - r8_closure_pass.rst
+   * - R8a
+     - a89b73b
+     - ECO round on R8's routed database, rejected (284 routing violations)
+     - -45.2
+     - -213.2
+     - -17.6
+     - 
+     - 
+     - 
+     - r8_closure_pass.rst
 
 The placement picture in ``layout_placed.png`` is made from the R5 database
 by ``make picture`` (flow/picture.py), with cells coloured by unit: heap red,
 event pipeline blue, output green, through bus orange, ring purple,
 crossing brown, control pink, unnamed logic grey and macros dark grey.
 
-The pictures ``layout_final.png`` (cells coloured by unit, as above) and
-``layout_routed.png`` (the GDS with its metal layers) are made from the R7
+The pictures ``layout_final.png`` (every cell coloured by unit, or by the
+kind of cell that the layout flow adds, with a legend) and
+``layout_routed.png`` (the GDS with its metal layers) are made from the R8
 layout by ``make picture``.

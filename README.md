@@ -9,7 +9,7 @@ passes through it west to east in exactly two flop stages. It is one flat
 ASAP7 hard macro, `wicker_tge`, closed at 943 ps (SS, 0.63 V, 100 C), with
 seven SRAM macros and a configuration ring on its own clock.
 
-![Final layout, cells coloured by unit](runs/layout_final.png)
+![Final layout of run R8, cells coloured by unit](runs/layout_final.png)
 
 The routed layout from its GDS is in [runs/layout_routed.png](runs/layout_routed.png).
 
@@ -21,52 +21,51 @@ table in [runs/runs.rst](runs/runs.rst).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained | 530.0 M descriptors/s | 530.2 (bench run `workload`) | R1 |
-| Through-bus latency | exactly 2 cycles | 2 for all 544 bits, traced in the final netlist | R7 |
-| Pop to reinsertion | at most 15 cycles | 12, register depth in the final netlist | R7 |
-| Setup, func, SS | no violation at 943 ps | -68.2 ps WNS, 129 endpoints (event write-back into the parking buffer), TNS -2.31 ns | R7 |
-| Hold, func, FF | no violation | -57.3 ps WNS, 92 endpoints (-33.1 ps at SS, -47.3 ps at TT) | R7 |
-| Shift mode, 100 MHz | no violation | setup met; hold as in func (the same short paths) | R7 |
-| Cells | about 50,000 placed | 59,616 standard cells (3,795 of them hold-repair cells), 7 macros; 49,437 counted by sign-off | R7 |
-| SLVT share | at most 32% | 9.1% (5,423 of 59,391 cells) | R7 |
-| Register fanout | at most 24 loads | 22 at most, 0 registers over | R7 |
-| Event-pipeline stage balance | within 95 ps | 300.1 ps (s8 -12.4 ps to s2 287.8 ps), open | R7 |
-| Outline | 3:2, long side east-west, 54% | core 184.68 x 123.12 um, die 191.16 x 127.44 um (24,361 um2), both 3:2 | R7 |
-| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | R7 |
-| Static IR drop | 3% per rail | VDD 12.7%, VSS 5.6% at 60.7 mW, open | R7 |
-| Coverage | 90% of lines and branches | 100% of 756 lines and 327 branches (12 runs, 4 written exclusions) | R7, CI |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | R7, CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in R7, every miss listed in signoff/pending | R7 |
+| Throughput, sustained | 530.0 M descriptors/s | 530.2 (bench run `workload`) | R8 |
+| Through-bus latency | exactly 2 cycles | 2 for all 544 bits, traced in the final netlist | R8 |
+| Pop to reinsertion | at most 15 cycles | 12, register depth in the final netlist | R8 |
+| Setup, func, SS | no violation at 943 ps | -26.4 ps WNS, 6 endpoints (heap register-file address to the level-5 step), TNS -87.5 ps | R8 |
+| Hold, func, SS/TT/FF | no violation | -12.3 / -14.8 / -20.9 ps (72 endpoints at FF, ring scan hops and heap address registers) | R8 |
+| Shift mode, 100 MHz | no violation | setup met; hold as in func | R8 |
+| Port skew | within 5% of the period (47.2 ps) | 79.8 ps at SS (through bus's stage-2 flops late) | R8 |
+| Clock-pin slew | 60 ps | met at every corner | R8 |
+| Data slew | Liberty's 320 ps | 54 pins over at SS, 15 at TT and FF | R8 |
+| Cells | about 50,000 placed | 64,400 standard cells (3,884 hold cells, 1,599 clock leaf buffers), 7 macros | R8 |
+| SLVT share | at most 32% | 13.4% (8,604 of 64,400 cells) | R8 |
+| Register fanout | at most 24 loads | 18 at most, 0 registers over | R8 |
+| Event-pipeline stage balance | within 95 ps | 113.3 ps (s13 +2.7 ps to s11 +116.0 ps), 77.5 ps at placement | R8 |
+| Outline | 3:2, long side east-west, 54% | core 184.68 x 123.12 um, die 191.16 x 127.44 um (24,361 um2), both 3:2 | R8 |
+| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | R8 |
+| Static IR drop | 3% per rail | VDD 2.52%, VSS 1.66% | R8 |
+| Routing, DRC, LVS | no rule broken | 0 routing markers, 0 DRC markers judged (52 of 260 windows), LVS passes | R8 |
+| RTL against netlist | every register | every register and macro input proved | R8 |
+| Coverage | 90% of lines and branches | 100% (CI) | R8, CI |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | R8, CI |
+| Planted faults | each caught | 14 of 14 caught by their bench runs | R8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in R8, every miss in signoff/pending | R8 |
 
 ## Status
 
-The RTL is frozen (Wicker-TGE Specification, section 13): the sources last
-changed in commit 19ed1fe, and the die and core are fixed at 191.16 x
-127.44 um and 184.68 x 123.12 um. Later RTL changes need a reason from a
-report, a review finding or a failing test.
+Figures come from run R8: the flow of commit a89b73b from a new build
+folder to the routed database, which the flow now takes through fill,
+extraction, views and stream with no ECO round, then the sign-off command
+and the own checks on that layout. The RTL changed after the freeze by the
+two changes listed in the Wicker-TGE Specification, section 13, each with
+the report that called for it.
 
-Figures come from run R7, the first full pass: the flow of commit b8b1c17
-and the GDS stream of 2427e30 from a clean build folder, then `make
-signoff`. CI runs coverage and mutants again on every landing.
+Closed since R7: IR drop (new grid), the routing-rule, DRC and LVS misses
+(the layout is written before extraction, and the stream keeps every wire),
+the sign-off RTL comparison (synthesis keeps flops of equal input apart),
+clock-pin slew (leaf buffers under every tree net), the event write-back
+setup path (a copy of the reinsertion key), and the estimate against
+extraction at global route (within 10 ps).
 
-Closed: the full flow from RTL to GDS with scan chains (15 balanced `clk`
-chains of 641 or 642 flops and a `ring_clk` chain of 112, regrouped by
-clock leaf after the tree), clock trees with the macro clock pins on the
-register tree, repair at SS and FF, routing on M2 to M7 with no overflow
-and a clean detailed route, fill, extraction, the SS and FF Liberty views,
-LEF, netlist, SPEF, SDC and GDS; `make signoff`, which ran every check of
-the sign-off command in both modes at SS, TT and FF and the project's own
-checks; coverage (100% of lines and branches) and the mutant bar in CI.
-Sign-off passes lock, design, bench (530.2 M/s), coverage, mutants,
-gatesim, size, equiv, structure, crossings, placement, macros, grid,
-power, corners, parasitics, sdc, constrained, exceptions and goals.
-
-Open, each in signoff/pending with its figure: setup and hold after
-extraction (no ECO run yet), port skew and clock-pin slew, data slew at 57
-pins, IR drop over the register files, technology-rule and DRC violations
-that detailed routing did not report, 16 wires missing from the GDS, the
-sign-off RTL comparison, the event-pipeline stage balance and the ring
-hold-cell budget. The design is not signed off.
+Open, each in signoff/pending with its figure: setup (-26.4 ps at 6
+endpoints) and hold (-20.9 ps at FF) on the routed layout, since the ECO
+stage's first round broke the routing and was rejected (run record R8a);
+port skew (79.8 ps); data slew at 54 pins; the stage balance (113.3 ps);
+and the ring hold-cell budget (1,328 against 1,100). The design is not
+signed off, and no release has been made.
 
 ## Tools
 
@@ -83,8 +82,10 @@ hold-cell budget. The design is not signed off.
 
 ## Use
 
-    make                  # synthesis to GDS, with LEF, Liberty (SS, FF), netlist, SPEF and SDC
+    make                  # synthesis to GDS through the ECO stage, with the views
+    make views            # LEF, Liberty (SS, TT, FF, one session each), netlist, SPEF, SDC of each mode
     make signoff          # the layout, then signoff run (both modes, SS, TT, FF) and the own checks
+    make stage-table RUN=R8   # doc/stage_slack.rst from the layout that make signoff timed
     make picture          # runs/layout_final.png and runs/layout_routed.png from the final layout
     make ci               # the test command that .ci/run calls (tests/ci.sh)
     tests/units.sh        # unit benches and the chained-ring bench
@@ -97,12 +98,12 @@ place. Every stage is redone when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| doc/ | Wicker-TGE Specification, Interface Specification, Design Review |
+| doc/ | Wicker-TGE Specification, Interface Specification, Design Review, Integration Notes, stage slack table |
 | rtl/ | SystemVerilog, one module per file |
-| sim/ | simulation models of the seven macros |
+| sim/ | simulation models of the seven macros and the clock-gate cell |
 | model/ | reference model (SystemVerilog package) |
 | tb/ | top-level testbench |
-| tests/ | unit benches, chained-ring bench, CI scripts, broken-input tests of the own checks |
+| tests/ | unit benches, chained-ring bench, CI scripts, broken-input tests of the own checks, test inputs and planted faults in tests/cases |
 | checks/ | the project's own sign-off checks and the `make signoff` driver |
 | constraints/ | SDC of the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and their settings |
