@@ -30,13 +30,13 @@ table in [runs/runs.rst](runs/runs.rst).
 | Port skew | within 5% of the period (47.2 ps) | 79.8 ps at SS (through bus's stage-2 flops late) | R8 |
 | Clock-pin slew | 60 ps | met at every corner | R8 |
 | Data slew | Liberty's 320 ps | 54 pins over at SS, 15 at TT and FF | R8 |
-| Cells | about 50,000 placed | 64,400 standard cells (3,884 hold cells, 1,599 clock leaf buffers), 7 macros | R8 |
+| Cells | about 50,000 placed | 64,734 placed cells by sign-off (64,400 without ties, 3,884 of them hold cells and 1,599 clock leaf buffers), 7 macros; 50,633 logic cells | R8 |
 | SLVT share | at most 32% | 13.4% (8,604 of 64,400 cells) | R8 |
 | Register fanout | at most 24 loads | 18 at most, 0 registers over | R8 |
 | Event-pipeline stage balance | within 95 ps | 113.3 ps (s13 +2.7 ps to s11 +116.0 ps), 77.5 ps at placement | R8 |
 | Outline | 3:2, long side east-west, 54% | core 184.68 x 123.12 um, die 191.16 x 127.44 um (24,361 um2), both 3:2 | R8 |
 | Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | R8 |
-| Static IR drop | 3% per rail | VDD 2.52%, VSS 1.66% | R8 |
+| Static IR drop | 3% per rail | VDD 2.52%, VSS 1.66% at 65.9 mW | R8 |
 | Routing, DRC, LVS | no rule broken | 0 routing markers, 0 DRC markers judged (52 of 260 windows), LVS passes | R8 |
 | RTL against netlist | every register | every register and macro input proved | R8 |
 | Coverage | 90% of lines and branches | 100% (CI) | R8, CI |
