@@ -78,9 +78,18 @@ of R7 (stage s13) has +2.7 ps. Hold misses at FF are ring_clk scan hops and
 heap register-file address registers. The data-slew misses at SS are in
 ``u_control``, on nets that the placement estimate kept under the limit.
 Port skew got worse: the through bus's stage-2 flops on the east band
-arrive 80 ps after the mean of the port registers. The leaf balancing
-delays early groups toward the latest quarter and does not pull a late
-group in, and the cause of these flops' lateness is not analysed yet.
+arrive 80 ps after the mean of the port registers. Their clock path shows
+the cause::
+
+   295.0 ^ clkbuf_4_10_0_clk_regs/Y   (BUFx12, 13 loads, 43.6 fF)
+   441.3 ^ clkbuf_leaf_151_clk_regs/Y (BUFx8, 146.3 ps with the wire to it)
+   480.4 ^ u_pbus.stage2[0]_reg/CLK
+
+against 375.6 ps at ``u_pbus.stage1[0]_reg`` on the west band. One branch
+buffer drives 13 cluster buffers spread over the east band, and the wire to
+the farthest costs about 100 ps. The leaf balancing only delays early
+groups toward the latest quarter, so it cannot pull such a group in; the
+branch needs buffers of its own along the band.
 
 Own checks: scan shift through all 16 chains (9,943 flops) passes, the
 four-state simulation passes, register fanout 18 (pass), SLVT 13.4%
