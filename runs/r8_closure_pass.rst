@@ -88,7 +88,7 @@ the cause::
 against 375.6 ps at ``u_pbus.stage1[0]_reg`` on the west band. One branch
 buffer drives 13 cluster buffers spread over the east band, and the wire to
 the farthest costs about 100 ps. The leaf balancing only delays early
-groups toward the latest quarter, so it cannot pull such a group in; the
+groups toward the latest quarter and cannot pull such a group in. The
 branch needs buffers of its own along the band.
 
 Own checks: scan shift through all 16 chains (9,943 flops) passes, the
