@@ -46,12 +46,16 @@ cells, at 49.8% utilization of the core less the macros.
 Sign-off
 ========
 
-The verdict was SIGNOFF FAIL, with every failure listed in signoff/pending
-except two that the run itself caused: a stale allowance for two constant
-descriptor bits, which are flops since synthesis keeps constant-input flops
-(removed, the structure check then passed), and the gate-level simulation,
-whose compiler was ended by a process clean-up during the run (run again
-on its own). The main figures are below.
+The first sign-off run gave SIGNOFF FAIL, for three causes that were not
+the layout's: rows of the pending list under which nothing failed any more
+(routing, drc, lvs, ir, rtl), a stale allowance for two constant descriptor
+bits, which are flops since synthesis keeps constant-input flops, and the
+gate-level simulation, whose compiler was ended by a process clean-up
+during the run. With the rows and the allowance removed, a second full run
+(with ``--record``, which wrote runs/signoff.csv) gave SIGNOFF OPEN: 26
+checks passed, gatesim, structure, routing, drc, lvs, ir and rtl among
+them, and slack, clocks and electrical stayed open in the pending list.
+The main figures are below.
 
 .. table:: Sign-off figures, R7 against R8
 

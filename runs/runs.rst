@@ -110,7 +110,7 @@ at FF. The DRC count is the sum of the kit deck's findings on the GDS.
      - r7_trials.rst
    * - R8
      - a89b73b
-     - GDS and sign-off, no ECO round, SIGNOFF FAIL
+     - GDS and sign-off, no ECO round, SIGNOFF OPEN (slack, clocks, electrical)
      - -26.4
      - -87.5
      - -20.9

@@ -42,14 +42,15 @@ table in [runs/runs.rst](runs/runs.rst).
 | Coverage | 90% of lines and branches | 100% (CI) | R8, CI |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | R8, CI |
 | Planted faults | each caught | 14 of 14 caught by their bench runs | R8 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL in R8, every miss in signoff/pending | R8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN in R8: 26 checks pass, slack, clocks and electrical open in signoff/pending | R8 |
 
 ## Status
 
 Figures come from run R8: the flow of commit a89b73b from a new build
 folder to the routed database, which the flow now takes through fill,
 extraction, views and stream with no ECO round, then the sign-off command
-and the own checks on that layout. The RTL changed after the freeze by the
+and the own checks on that layout (runs/signoff.csv holds the sign-off's
+figures). The RTL changed after the freeze by the
 two changes listed in the Wicker-TGE Specification, section 13, each with
 the report that called for it.
 
