@@ -41,6 +41,131 @@ clock_tree_synthesis \
   -balance_levels
 
 # ----------------------------------------------------------------------------
+# Branches beyond a macro
+# ----------------------------------------------------------------------------
+# The tree builder places its branch buffers on its own grid and does not
+# see the macros. In R8 the east band of the through bus hung on one branch
+# buffer west of the state RAM, whose net crossed the RAM and ran 46 um down
+# the band (249 ps of slew routed, against 92 ps estimated), and the band's
+# registers came 80 ps after the mean. A tree buffer whose loads all lie
+# beyond one macro and spread over more than CTS_BRANCH_SPAN therefore hands
+# them to a new buffer of its own kind in their middle, and hangs itself on
+# the net that feeds its parent. The path keeps its number of buffers, and
+# the wire across the macro carries a single load.
+set dbu [$block getDbUnitsPerMicron]
+set branch_span [expr {round($::env(CTS_BRANCH_SPAN) * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# A buffer placed at a point, between two nets
+proc clock_buffer {name master x y input output} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+# Whether all points lie on one side of a macro whose box the straight
+# wire from (x, y) would cross, with (x, y) on the other side or over it
+proc beyond_macro {x y points boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach side {east west north south} {
+      set across 1
+      foreach point $points {
+        lassign $point px py
+        switch $side {
+          east  { set across [expr {$x < $x1 && $px > $x1 && $y > $y0 && $y < $y1 && $py > $y0 && $py < $y1}] }
+          west  { set across [expr {$x > $x0 && $px < $x0 && $y > $y0 && $y < $y1 && $py > $y0 && $py < $y1}] }
+          north { set across [expr {$y < $y1 && $py > $y1 && $x > $x0 && $x < $x1 && $px > $x0 && $px < $x1}] }
+          south { set across [expr {$y > $y0 && $py < $y0 && $x > $x0 && $x < $x1 && $px > $x0 && $px < $x1}] }
+        }
+        if {!$across} {
+          break
+        }
+      }
+      if {$across} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  if {$driver eq "" || ![llength $points]} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  if {$x1 - $x0 + $y1 - $y0 <= $branch_span} {
+    continue
+  }
+  lassign [lrange [$driver getAvgXY] 1 2] x y
+  if {![beyond_macro $x $y $points $macro_boxes]} {
+    continue
+  }
+  set to_x [expr {($x0 + $x1) / 2}]
+  set to_y [expr {($y0 + $y1) / 2}]
+  set above ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    set parent [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$parent getMaster] getName]]} {
+      set above [[$parent findITerm A] getNet]
+    }
+  }
+  if {$above eq "" || $above eq "NULL"} {
+    $inst setLocation $to_x $to_y
+    utl::info FLW 106 [format "%s moved to (%.1f, %.1f), by its %d loads beyond a macro" \
+      [$inst getName] [expr {$to_x / double($dbu)}] [expr {$to_y / double($dbu)}] [llength $points]]
+  } else {
+    set far [odb::dbNet_create $block clkbranch_$moved]
+    $far setSigType CLOCK
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    clock_buffer clkbranch_buffer_$moved [$inst getMaster] $to_x $to_y $net $far
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $far
+    }
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $above
+    utl::info FLW 106 [format "%s hangs on %s and drives clkbranch_buffer_%d at (%.1f, %.1f), by its %d loads beyond a macro" \
+      [$inst getName] [$above getName] $moved [expr {$to_x / double($dbu)}] [expr {$to_y / double($dbu)}] [llength $points]]
+  }
+  incr moved
+}
+utl::info FLW 107 "$moved tree buffers moved beyond macros"
+
+# ----------------------------------------------------------------------------
 # Leaf buffers
 # ----------------------------------------------------------------------------
 # The tree builder clusters the sinks only of nets with 200 registers or
@@ -49,7 +174,6 @@ clock_tree_synthesis \
 # slew. Every register therefore takes a leaf buffer of its own cluster, cut
 # by halves until it is small and short enough. All registers gain the same
 # stage, so the tree's balance holds.
-set dbu [$block getDbUnitsPerMicron]
 set leaf_master [$db findMaster $::env(CTS_LEAF_BUFFER)]
 set leaf_size   $::env(CTS_LEAF_SIZE)
 set leaf_span   [expr {round($::env(CTS_LEAF_SPAN) * $dbu)}]
@@ -73,15 +197,6 @@ proc clusters {points size span} {
     lappend pending [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]
   }
   return $found
-}
-
-proc clock_buffer {name master x y input output} {
-  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  return $buffer
 }
 
 set sinks {}

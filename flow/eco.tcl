@@ -68,10 +68,14 @@ proc read_constraints {sdc} {
   }
 }
 
+# Nets that repair changes are estimated from placement, with the wire
+# values that load.tcl fits to extraction. Without a source, repair took new
+# nets as ideal (EST-0027) and the routed round lost setup.
 proc read_parasitics {round} {
   foreach corner {ss tt ff} {
     read_spef -corner $corner $::out/round$round.$corner.spef
   }
+  est::set_parasitics_src placement
 }
 
 proc violators {side corner} {
@@ -151,6 +155,28 @@ foreach pattern $::env(REPAIR_DONT_USE) {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+set_wire_rc -signal -resistance 4.56e-2 -capacitance 2.19e-1
+set_wire_rc -clock  -resistance 2.53e-2 -capacitance 1.67e-1
+
+# Clock network
+# The tree keeps its balance and the port registers their skew, so its nets
+# and buffers are not touched, and registers and clock gates not resized.
+set_dont_use [get_lib_cells $::env(ECO_FIXED_CELLS)]
+set clock_nets 0
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  $net setDoNotTouch 1
+  incr clock_nets
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match $::env(ECO_CLOCK_BUFFERS) [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr clock_buffers
+    }
+  }
+}
+utl::info FLW 415 "$clock_nets clock nets and $clock_buffers clock buffers kept"
 
 read_constraints $::env(SDC_FILE)
 utl::teeStringBegin
@@ -332,6 +358,16 @@ for {set round 0} {1} {incr round} {
   dict for {name pins} [net_snapshot] {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
       dict set touched $name [$block findNet $name]
+    }
+  }
+  # The router's incremental pass stopped on pins of untouched nets without
+  # access points (DRT-1231), and each stop cost a whole pass, so by default
+  # every signal and clock net is routed again on its guide.
+  if {$::env(ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
   set destroyed 0

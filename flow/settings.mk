@@ -131,6 +131,7 @@ export CTS_CLUSTER_DIAMETER = 30
 export CTS_LEAF_BUFFER      = BUFx4_ASAP7_75t_L
 export CTS_LEAF_SIZE        = 12
 export CTS_LEAF_SPAN        = 14
+export CTS_BRANCH_SPAN      = 30
 export CTS_MACRO_BUFFER     = BUFx8_ASAP7_75t_L
 export CTS_DELAY_STEP       = 22
 export HOLD_CELLS           = */HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R
@@ -149,19 +150,20 @@ export FILL_CELLS       = $(foreach vt,$(patsubst %VT,%,$(VT_FLAVOURS)),FILLER_A
 # ----------------------------------------------------------------------------
 # Timed on extracted parasitics at SS, TT and FF, as at sign-off. Hold
 # endpoints that repair leaves get a delay cell where setup at SS has the
-# room.
+# room. The clock tree, registers and clock gates stay as built. Setup is
+# repaired to 25 ps, which keeps the event pipeline's logic stages within
+# 95 ps of the lightest one (s11, 116 ps in R8).
 export TT_LIBS              = $(addprefix $(LIB_CACHE)/,$(call kit_libs,TT))
-# A round on R8's routed database lost 18.8 ps of setup on rerouted nets and
-# left 284 routing violations, clock nets of the double-spacing rule against
-# the rails, so the stage runs no round and only extracts and times the
-# routed database, until its rerouting keeps the clock nets.
-export ECO_ROUNDS           = 0
+export ECO_ROUNDS           = 1
 export ECO_THREADS          = 14
-export ECO_SETUP_MARGIN     = 10
+export ECO_SETUP_MARGIN     = 25
 export ECO_HOLD_MARGIN      = 10
 export ECO_SLEW_MARGIN      = 10
 export ECO_HOLD_CELL        = HB2xp67_ASAP7_75t_L
 export ECO_HOLD_SETUP_ROOM  = 60
+export ECO_FIXED_CELLS      = */SDF* */DFF* */ASYNC_DFF* */ICG*
+export ECO_CLOCK_BUFFERS    = BUF*
+export ECO_REROUTE_ALL      = 1
 
 # ----------------------------------------------------------------------------
 # Extraction and views
