@@ -161,22 +161,26 @@ set_wire_rc -clock  -resistance 2.53e-2 -capacitance 1.67e-1
 # Clock network
 # The tree keeps its balance and the port registers their skew, so its nets
 # and buffers are not touched, and registers and clock gates not resized.
+# The marks are taken off while a database is written.
 set_dont_use [get_lib_cells $::env(ECO_FIXED_CELLS)]
-set clock_nets 0
-set clock_buffers 0
+set clock_network {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  $net setDoNotTouch 1
-  incr clock_nets
+  lappend clock_network $net
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] && [string match $::env(ECO_CLOCK_BUFFERS) [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr clock_buffers
+      lappend clock_network $inst
     }
   }
 }
-utl::info FLW 415 "$clock_nets clock nets and $clock_buffers clock buffers kept"
+proc keep_clock_network {flag} {
+  foreach object $::clock_network {
+    $object setDoNotTouch $flag
+  }
+}
+keep_clock_network 1
+utl::info FLW 415 "[llength $clock_network] clock nets and buffers kept"
 
 read_constraints $::env(SDC_FILE)
 utl::teeStringBegin
@@ -294,6 +298,8 @@ proc route {} {
 # ----------------------------------------------------------------------------
 set scan_enable [get_ports $::env(SCAN_ENABLE_PORT)]
 set table {}
+set violations {0}
+set taken 0
 
 for {set round 0} {1} {incr round} {
   set shift [extract $round]
@@ -382,29 +388,46 @@ for {set round 0} {1} {incr round} {
   global_route -end_incremental
   route
   global_connect
+  keep_clock_network 0
   write_db [round_db [expr {$round + 1}]]
+  keep_clock_network 1
+
+  # A round whose routing is not clean is timed but not taken.
+  set count [drt::detailed_route_num_drvs]
+  lappend violations $count
+  if {$count == 0} {
+    set taken [expr {$round + 1}]
+  } else {
+    utl::warn FLW 417 "round [expr {$round + 1}] leaves $count routing violations and is not taken"
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Figures by round
 # ----------------------------------------------------------------------------
 set report [open $out/rounds.rpt w]
-puts $report [format "%-6s %9s %10s %6s   %8s %8s %8s %6s   %5s %5s %5s   %8s %8s %8s" \
-  round "setup ss" "tns ss" ends "hold ss" "hold tt" "hold ff" "ff" "slew" "" "" "shift" "" ""]
-puts $report [format "%-6s %9s %10s %6s   %8s %8s %8s %6s   %5s %5s %5s   %8s %8s %8s" \
-  "" ps ps "" ps ps ps ends ss tt ff "hold ss" "hold tt" "hold ff"]
-foreach row $table {
+puts $report [format "%-6s %9s %10s %6s   %8s %8s %8s %6s   %5s %5s %5s   %8s %8s %8s   %7s" \
+  round "setup ss" "tns ss" ends "hold ss" "hold tt" "hold ff" "ff" "slew" "" "" "shift" "" "" routing]
+puts $report [format "%-6s %9s %10s %6s   %8s %8s %8s %6s   %5s %5s %5s   %8s %8s %8s   %7s" \
+  "" ps ps "" ps ps ps ends ss tt ff "hold ss" "hold tt" "hold ff" markers]
+foreach row $table count $violations {
   lassign $row round setup tns setup_ends hold_ss hold_tt hold_ff hold_ends slew_ss slew_tt slew_ff shift_ss shift_tt shift_ff
-  puts $report [format "%-6d %9.1f %10.1f %6d   %8.1f %8.1f %8.1f %6d   %5d %5d %5d   %8.1f %8.1f %8.1f" \
-    $round $setup $tns $setup_ends $hold_ss $hold_tt $hold_ff $hold_ends $slew_ss $slew_tt $slew_ff $shift_ss $shift_tt $shift_ff]
+  puts $report [format "%-6d %9.1f %10.1f %6d   %8.1f %8.1f %8.1f %6d   %5d %5d %5d   %8.1f %8.1f %8.1f   %7d" \
+    $round $setup $tns $setup_ends $hold_ss $hold_tt $hold_ff $hold_ends $slew_ss $slew_tt $slew_ff $shift_ss $shift_tt $shift_ff $count]
 }
+puts $report "taken: round $taken"
 close $report
 puts [exec cat $out/rounds.rpt]
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
-report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/setup.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/hold.rpt
-write_db  $out/$design.odb
 write_sdc $out/$design.sdc
+keep_clock_network 0
+if {$taken == $round} {
+  report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/setup.rpt
+  report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/hold.rpt
+  write_db $out/$design.odb
+} else {
+  file copy -force [round_db $taken] $out/$design.odb
+}
