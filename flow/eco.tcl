@@ -320,7 +320,6 @@ for {set round 0} {1} {incr round} {
   set cells_before [cell_snapshot]
   set nets_before  [net_snapshot]
   remove_fillers
-  global_route -start_incremental
 
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -349,43 +348,27 @@ for {set round 0} {1} {incr round} {
     $inst setPlacementStatus PLACED
   }
 
-  # Wires of nets whose pins changed or moved
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
+  # Routing again
+  # Incremental global routing stopped repair with GRT-0703 on R9, and the
+  # router's incremental pass stopped on pins of untouched nets without
+  # access points (DRT-1231, R8a and R8d). Every wire is therefore removed,
+  # and the layout is routed again from a new global route.
+  set changed 0
   dict for {name pins} [net_snapshot] {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-      dict set touched $name [$block findNet $name]
+      incr changed
     }
   }
-  # The router's incremental pass stopped on pins of untouched nets without
-  # access points (DRT-1231), and each stop cost a whole pass, so by default
-  # every signal and clock net is routed again on its guide.
-  if {$::env(ECO_REROUTE_ALL)} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  set destroyed 0
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr destroyed
     }
   }
-  utl::info FLW 414 "round [expr {$round + 1}]: [dict size $touched] nets changed, $destroyed wires destroyed"
+  utl::info FLW 414 "round [expr {$round + 1}]: $changed nets changed, every net routed again"
 
-  global_route -end_incremental
+  global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $out/congestion[expr {$round + 1}].rpt
   route
   global_connect
   keep_clock_network 0

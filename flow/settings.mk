@@ -163,7 +163,6 @@ export ECO_HOLD_CELL        = HB2xp67_ASAP7_75t_L
 export ECO_HOLD_SETUP_ROOM  = 60
 export ECO_FIXED_CELLS      = */SDF* */DFF* */ASYNC_DFF* */ICG*
 export ECO_CLOCK_BUFFERS    = BUF*
-export ECO_REROUTE_ALL      = 1
 
 # ----------------------------------------------------------------------------
 # Extraction and views
