@@ -309,6 +309,20 @@ for {set round 0} {1} {incr round} {
   utl::info FLW 413 [format "round %d: setup %.1f ps, hold %.1f %.1f %.1f ps, slew %d %d %d, shift hold %.1f %.1f %.1f ps" \
     $round {*}[lindex $row 0] {*}[lrange $row 3 5] {*}[lrange $row 7 9] {*}[lrange $shift 3 5]]
 
+  # A round is taken when its routing is clean and its worst slack, setup
+  # at SS or hold at any corner in either mode, is better than the round
+  # taken before it.
+  set worst [tcl::mathfunc::min [lindex $row 0] {*}[lrange $row 3 5] {*}[lrange $shift 3 5]]
+  if {$round == 0} {
+    set best $worst
+  } elseif {[lindex $violations $round] == 0 && $worst > $best} {
+    set taken $round
+    set best $worst
+  } else {
+    utl::warn FLW 417 [format "round %d (worst slack %.1f ps, %d routing markers) is not taken" \
+      $round $worst [lindex $violations $round]]
+  }
+
   set clean [expr {[lindex $row 0] >= 0 && [lindex $row 3] >= 0 && [lindex $row 4] >= 0 && [lindex $row 5] >= 0
                    && [lindex $row 7] == 0 && [lindex $row 8] == 0 && [lindex $row 9] == 0
                    && [lindex $shift 3] >= 0 && [lindex $shift 4] >= 0 && [lindex $shift 5] >= 0}]
@@ -375,14 +389,7 @@ for {set round 0} {1} {incr round} {
   write_db [round_db [expr {$round + 1}]]
   keep_clock_network 1
 
-  # A round whose routing is not clean is timed but not taken.
-  set count [drt::detailed_route_num_drvs]
-  lappend violations $count
-  if {$count == 0} {
-    set taken [expr {$round + 1}]
-  } else {
-    utl::warn FLW 417 "round [expr {$round + 1}] leaves $count routing violations and is not taken"
-  }
+  lappend violations [drt::detailed_route_num_drvs]
 }
 
 # ----------------------------------------------------------------------------

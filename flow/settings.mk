@@ -154,7 +154,10 @@ export FILL_CELLS       = $(foreach vt,$(patsubst %VT,%,$(VT_FLAVOURS)),FILLER_A
 # repaired to 25 ps, which keeps the event pipeline's logic stages within
 # 95 ps of the lightest one (s11, 116 ps in R8).
 export TT_LIBS              = $(addprefix $(LIB_CACHE)/,$(call kit_libs,TT))
-export ECO_ROUNDS           = 1
+# On R9 a round that repaired on the extracted layout and routed it again
+# lost 70.7 ps of setup and 8.1 ps of hold at FF, so the stage extracts and
+# times the routed layout and runs no round.
+export ECO_ROUNDS           = 0
 export ECO_THREADS          = 14
 export ECO_SETUP_MARGIN     = 25
 export ECO_HOLD_MARGIN      = 10
