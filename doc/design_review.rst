@@ -240,9 +240,8 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        placed beside the parking buffer (Specification, section 5), so the
        state word no longer drives the compares. The gated groups are balanced
        by the tree of FP-3, and the rest is left to the ECO stage.
-     - Sign-off slack and the stage table of R8: the write-back path (s13) has
-       +2.7 ps, and the worst setup path of the block moved into the heap
-       (-26.4 ps)
+     - Sign-off slack and the stage table: the write-back path (s13) has +2.7
+       ps in R8 and +17.8 ps in R9, and setup is met at every corner in R9
      - Passes
    * - FP-2
      - Extraction lost 81 ps against the global-route estimate (R7), so repair
@@ -271,23 +270,28 @@ numbered FP-1 to FP-12, and each names the run that covers it.
      - Port skew 69.1 ps against 47.2 ps at the through bus's stage-2 flops on
        the east band, which hung off a branch net 74 um long.
      - Serious
-     - The same leaf and balancing step as FP-3, which puts every port register
-       within the window of the mean.
-     - Sign-off clocks check of R8: 79.8 ps at SS, 75.7 at TT, 74.3 at FF,
-       through-bus stage-2 flops late
-     - Open
+     - The leaf and balancing step of FP-3, and a tree buffer whose loads all
+       lie beyond one macro hands them to a new buffer in their middle and
+       hangs on its parent's input net (R8b: the east band's branch crossed
+       the state RAM, 249 ps of slew routed against 92 ps estimated).
+     - R8b trial (27.8 ps at global route) and the sign-off clocks check of
+       R9: 28.1 ps at SS, 19.5 at TT, 13.9 at FF, no port register over
+     - Passes
    * - FP-5
      - 3,795 hold cells, and 1,318 on paths captured by ring_clk flops against
        the plan's budget of about 1,000 (DR-9).
      - Minor
      - Skew removed by FP-3 and FP-4, chains regrouped by the net above the
        leaves, HB cells for hold repair, and hold repaired at SS, TT and FF in
-       the ECO stage. With 300 ps of hold uncertainty each ring input needs
-       about six HB4 cells, which skew cannot remove.
-     - Own review-count check of R8: 3,884 hold cells, 1,328 on ring_clk paths
-       against 1,100; sign-off hold -20.9 ps at FF with no ECO round (R8a was
-       rejected)
-     - Open
+       the ECO stage. Repair already shares each chain among all loads of the
+       launching flop, and a ring chain ordered along the data path added no
+       sharing (R8c). With 300 ps of hold uncertainty the endpoints need 243
+       to 290 ps at FF, so exact chains of HB4xp67 cells would still take about
+       1,048 cells. The kit's slower SRAM-Vt delay cells are outside the
+       libraries that sign-off times.
+     - Own review-count check: 1,318 (R7), 1,328 (R8), 1,315 with the chain
+       along the data path (R8c, tree stage), 1,324 (R9)
+     - Open, missed by three attempts
    * - FP-6
      - 57 pins over Liberty's 320 ps at SS, worst 373 ps at a scan input: chain
        heads and tails lay up to 111 um from their ports.
@@ -295,8 +299,9 @@ numbered FP-1 to FP-12, and each names the run that covers it.
      - Chains cut into wedges around the scan ports and run out and back, BUFx4
        port buffers, and a 20% slew margin in repair at placement and global
        route.
-     - Sign-off electrical check of R8: 54 pins over at SS (worst 420 ps in
-       u_control), 15 at TT and FF
+     - Sign-off electrical check: 54 pins over at SS in R8, 44 in R9 (worst
+       398 ps in the scan-enable buffer tree), 30 at TT and 29 at FF. The ECO
+       round of R9 repaired them but was not taken.
      - Open
    * - FP-7
      - Static IR drop 12.7% on VDD and 5.6% on VSS against 3% per rail; 56.6 of
@@ -346,8 +351,9 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        generators step a cycle early, so the draw is one XOR of the stepped
        state (the table-address path of s4 had 19 ps), and the reinsertion key
        has its own copy (FP-1).
-     - Own stage-balance check and stage table of R8: 113.3 ps (s13 +2.7 to s11
-       +116.0), 77.5 ps at placement
+     - Own stage-balance check and stage table: 113.3 ps in R8 (s13 +2.7 to
+       s11 +116.0), 124.6 ps in R9 (s13 +17.8 to s12 +142.4); the ECO round's
+       25 ps setup margin, meant to lift s13, was not taken
      - Open
    * - FP-12
      - Most cells of the layout picture were unnamed logic, test inputs lay

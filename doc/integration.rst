@@ -9,15 +9,16 @@ Wicker-TGE Integration Notes
 1. Block
 ========
 
-``wicker_tge`` is the bursty traffic model engine of one 400G port, delivered
-as one flat ASAP7 hard macro of 191.16 x 127.44 um (24,361 um2, 3:2, long
-side east-west). It runs ``clk`` at 943 ps (SS, 0.63 V, 100 C) and the
-configuration ring on ``ring_clk`` at 100 MHz. The 544-bit through bus passes
-from the west edge to the east edge in exactly two ``clk`` cycles. Signals
-use M1 to M7, and M8 and M9 carry power only. Figures marked R8 come from
-run R8 of the run records. The SRAM and register-file macros have a typical
-view only, so every figure that rests on their timing is an estimate, with
-the 10% derate that the constraints put on them.
+``wicker_tge`` is the bursty traffic model engine of one 400G port,
+delivered as one flat ASAP7 hard macro of 191.16 x 127.44 um (24,361 um2,
+3:2, long side east-west). It runs ``clk`` at 943 ps (SS, 0.63 V, 100 C) and
+the configuration ring on ``ring_clk`` at 100 MHz. The 544-bit through bus
+passes from the west edge to the east edge in exactly two ``clk`` cycles.
+Signals use M1 to M7, and M8 and M9 carry power only. Figures marked R9 come
+from run R9 of the run records, the layout of release 1.0. The SRAM and
+register-file macros have a typical view only, so every figure that rests on
+their timing is an estimate, with the 10% derate that the constraints put on
+them.
 
 2. Pins and budgets
 ===================
@@ -48,8 +49,8 @@ their mean at SS, TT and FF, so the budgets hold for each bit.
 3. Clocks
 =========
 
-The clocks are listed below with their insertion delay in run R8, from
-the clock port to the register and macro clock pins, and the mean arrival at
+The clocks are listed below with their insertion delay in run R9, from
+the clock port to the register clock pins, and the mean arrival at
 the port registers, against which the port budgets are set. The Liberty
 views carry these delays.
 
@@ -57,17 +58,15 @@ views carry these delays.
 
    ============  =======  ======  ============  ==================  ==================  ==================
    Clock         Period   Mode    Uncertainty   Insertion at SS     Insertion at FF     Port registers,
-                                  setup/hold    (R8)                (R8)                mean at SS/TT/FF
+                                  setup/hold    (R9)                (R9)                mean at SS/TT/FF
    ============  =======  ======  ============  ==================  ==================  ==================
-   ``clk``       943 ps   func    28 / 8 ps     207 to 485 ps       123 to 315 ps       370 / 275 / 220 ps
+   ``clk``       943 ps   func    28 / 8 ps     233 to 505 ps       135 to 308 ps       376 / 279 / 223 ps
    ``clk``       10 ns    shift   28 / 8 ps     as func             as func             as func
-   ``ring_clk``  10 ns    both    300 / 300 ps  136 to 172 ps       81 to 104 ps        153 / 115 / 93 ps
+   ``ring_clk``  10 ns    both    300 / 300 ps  157 to 192 ps       94 to 119 ps        156 / 117 / 94 ps
    ============  =======  ======  ============  ==================  ==================  ==================
 
-The through bus's stage-2 flops on the east band arrive up to 80 ps after
-the mean of the port registers (R8), more than the 47.2 ps that the budgets
-assume, so the top must keep that much more margin on ``pbus_out`` until
-this is closed.
+The port registers arrive within 28.1 ps of their mean at SS, 19.5 ps at TT
+and 13.9 ps at FF (R9), inside the 47.2 ps that the budgets assume.
 
 The clocks are asynchronous. Crossings between them are bounded to one
 ``clk`` period with the clock latency ignored, and carry no hold check.
@@ -123,9 +122,9 @@ section 4, gives the packet formats.
 1.6 um wide, nine of each rail in every 50 um. The IR analysis assumed bumps
 of each rail on a 50 um grid, the rails offset by 25 um in both directions,
 each bump a 16 um pad fed along the M9 strap under it (Wicker-TGE
-Specification, section 10.6). At the workload's power (65.9 mW at TT in R8,
-the macros' share an estimate) the block's own static drop is 2.52% on
-``VDD`` and 1.66% on ``VSS`` (R8),
+Specification, section 10.6). At the workload's power (65.7 mW at TT in R9,
+the macros' share an estimate) the block's own static drop is 2.51% on
+``VDD`` and 1.66% on ``VSS`` (R9),
 within the 3% per rail that the block was given. The top's drop adds to it.
 
 7. Scan
@@ -135,8 +134,8 @@ Full scan runs in 16 chains at 100 MHz with ``scan_en`` high, which also
 opens every clock gate. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``ring_clk``, each from ``scan_in[n]`` to ``scan_out[n]``. The scan flops
 have only an inverted output, and each chain inverts at every flop. The
-length of each chain is in the run record of R8. The eight flops of the four
-reset synchronizers are not on a chain.
+length of each chain is in the run record of R8; R9 stitched the same
+chains. The eight flops of the four reset synchronizers are not on a chain.
 
 8. Views and margins
 ====================
@@ -167,3 +166,7 @@ The top should keep these margins:
 * The macros' timing is typical-only and derated by 10%, and a signed-off
   view of them may move every macro path.
 * The ring's 300 ps uncertainty applies on both sides of each hop.
+* Release 1.0 is not signed off. Inside the block, 33 register-to-register
+  paths of the event pipeline miss hold by up to 14.5 ps at FF, and 44 pins
+  of the scan-enable buffer tree exceed 320 ps of slew at SS (R9). None of
+  them is at a port, but a chip signed off with these views inherits them.

@@ -128,6 +128,26 @@ at FF. The DRC count is the sum of the kit deck's findings on the GDS.
      - 
      - 
      - r8_closure_pass.rst
+   * - R8b to R8e
+     - working tree
+     - Trials on R8's databases: branch buffer beyond the state RAM, ring chain order, ECO rounds with the tree kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r8_trials.rst
+   * - R9
+     - 7d2cca8
+     - GDS and sign-off, ECO round not taken, SIGNOFF OPEN (slack, electrical), release FAIL
+     - +10.1
+     - 0
+     - -14.5
+     - 0
+     - 0
+     - 9,130
+     - r9_release.rst
 
 The placement picture in ``layout_placed.png`` is made from the R5 database
 by ``make picture`` (flow/picture.py), with cells coloured by unit: heap red,
@@ -136,5 +156,5 @@ crossing brown, control pink, unnamed logic grey and macros dark grey.
 
 The pictures ``layout_final.png`` (every cell coloured by unit, or by the
 kind of cell that the layout flow adds, with a legend) and
-``layout_routed.png`` (the GDS with its metal layers) are made from the R8
+``layout_routed.png`` (the GDS with its metal layers) are made from the R9
 layout by ``make picture``.

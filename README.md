@@ -9,7 +9,7 @@ passes through it west to east in exactly two flop stages. It is one flat
 ASAP7 hard macro, `wicker_tge`, closed at 943 ps (SS, 0.63 V, 100 C), with
 seven SRAM macros and a configuration ring on its own clock.
 
-![Final layout of run R8, cells coloured by unit](runs/layout_final.png)
+![Final layout of release 1.0 (run R9), cells coloured by unit](runs/layout_final.png)
 
 The routed layout from its GDS is in [runs/layout_routed.png](runs/layout_routed.png).
 
@@ -21,52 +21,63 @@ table in [runs/runs.rst](runs/runs.rst).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained | 530.0 M descriptors/s | 530.2 (bench run `workload`) | R8 |
-| Through-bus latency | exactly 2 cycles | 2 for all 544 bits, traced in the final netlist | R8 |
-| Pop to reinsertion | at most 15 cycles | 12, register depth in the final netlist | R8 |
-| Setup, func, SS | no violation at 943 ps | -26.4 ps WNS, 6 endpoints (heap register-file address to the level-5 step), TNS -87.5 ps | R8 |
-| Hold, func, SS/TT/FF | no violation | -12.3 / -14.8 / -20.9 ps (72 endpoints at FF, ring scan hops and heap address registers) | R8 |
-| Shift mode, 100 MHz | no violation | setup met; hold as in func | R8 |
-| Port skew | within 5% of the period (47.2 ps) | 79.8 ps at SS (through bus's stage-2 flops late) | R8 |
-| Clock-pin slew | 60 ps | met at every corner | R8 |
-| Data slew | Liberty's 320 ps | 54 pins over at SS, 15 at TT and FF | R8 |
-| Cells | about 50,000 placed | 64,734 placed cells by sign-off (64,400 without ties, 3,884 of them hold cells and 1,599 clock leaf buffers), 7 macros; 50,633 logic cells | R8 |
-| SLVT share | at most 32% | 13.4% (8,604 of 64,400 cells) | R8 |
-| Register fanout | at most 24 loads | 18 at most, 0 registers over | R8 |
-| Event-pipeline stage balance | within 95 ps | 113.3 ps (s13 +2.7 ps to s11 +116.0 ps), 77.5 ps at placement | R8 |
-| Outline | 3:2, long side east-west, 54% | core 184.68 x 123.12 um, die 191.16 x 127.44 um (24,361 um2), both 3:2 | R8 |
-| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | R8 |
-| Static IR drop | 3% per rail | VDD 2.52%, VSS 1.66% at 65.9 mW | R8 |
-| Routing, DRC, LVS | no rule broken | 0 routing markers, 0 DRC markers judged (52 of 260 windows), LVS passes | R8 |
-| RTL against netlist | every register | every register and macro input proved | R8 |
-| Coverage | 90% of lines and branches | 100% (CI) | R8, CI |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | R8, CI |
-| Planted faults | each caught | 14 of 14 caught by their bench runs | R8 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN in R8: 26 checks pass, slack, clocks and electrical open in signoff/pending | R8 |
+| Throughput, sustained | 530.0 M descriptors/s | 530.2 (bench run `workload`) | R9 |
+| Through-bus latency | exactly 2 cycles | 2 for all 544 bits, traced in the final netlist | R9 |
+| Pop to reinsertion | at most 15 cycles | 12, register depth in the final netlist | R9 |
+| Setup, func, SS/TT/FF | no violation at 943 ps | +10.1 / +132.9 / +184.7 ps WNS (heap level-7 read address to the level-5 step at SS) | R9 |
+| Hold, SS/TT/FF | no violation | -4.7 / -10.5 / -14.5 ps (3 / 10 / 33 endpoints, event-pipeline stage registers) | R9 |
+| Shift mode, 100 MHz | no violation | setup +16.4 ps at SS; hold as in func | R9 |
+| Port skew | within 5% of the period (47.2 ps) | 28.1 / 19.5 / 13.9 ps at SS/TT/FF, no port register over | R9 |
+| Clock-pin slew | 60 ps | 27.2 ps worst (TT), met at every corner | R9 |
+| Data slew | Liberty's 320 ps | 44 pins over at SS (scan-enable buffer tree, worst 398 ps), 30 at TT, 29 at FF | R9 |
+| Cells | about 50,000 placed | 64,489 placed cells by sign-off (64,155 without ties, 3,672 of them hold cells), 7 macros; 50,633 logic cells | R9 |
+| SLVT share | at most 32% | 12.9% (8,304 of 64,155 cells) | R9 |
+| Register fanout | at most 24 loads | 19 at most, 0 registers over | R9 |
+| Event-pipeline stage balance | within 95 ps | 124.6 ps (s13 +17.8 ps to s12 +142.4 ps); 113.3 ps in R8 | R9 |
+| Outline | 3:2, long side east-west, 54% | core 184.68 x 123.12 um, die 191.16 x 127.44 um (24,361 um2), both 3:2 | R9 |
+| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | R9 |
+| Static IR drop | 3% per rail | VDD 2.51% (17.6 mV), VSS 1.66% (11.6 mV), at 65.7 mW | R9 |
+| Routing, DRC, LVS | no rule broken | 0 routing markers, 0 DRC markers judged (52 of 260 windows), LVS passes | R9 |
+| RTL against netlist | every register | every register and macro input proved | R9 |
+| Coverage | 90% of lines and branches | 100% | R9, CI |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | R9, CI |
+| Planted faults | each caught | 14 of 14 caught by their bench runs | R9 |
+| Ring hold cells (plan, DR-9) | about 1,000 | 1,324 on ring_clk paths, own check limit 1,100 | R9 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack, electrical); with `--release`, SIGNOFF FAIL | R9 |
 
 ## Status
 
-Figures come from run R8: the flow of commit a89b73b from a new build
-folder to the routed database, which the flow now takes through fill,
-extraction, views and stream with no ECO round, then the sign-off command
-and the own checks on that layout (runs/signoff.csv holds the sign-off's
-figures). The RTL changed after the freeze by the
-two changes listed in the Wicker-TGE Specification, section 13, each with
-the report that called for it.
+Figures come from run R9 (runs/r9_release.rst): `make signoff` in a clean
+clone with a build folder that started empty, the layout flow of commit
+7d2cca8, then the sign-off command without and with `--release` at commit
+43377c6, which adds only the sign-off record and the pending list. The
+RTL changed after the freeze by the two changes listed in the Wicker-TGE
+Specification, section 13, each with the report that called for it.
 
-Closed since R7: IR drop (new grid), the routing-rule, DRC and LVS misses
-(the layout is written before extraction, and the stream keeps every wire),
-the sign-off RTL comparison (synthesis keeps flops of equal input apart),
-clock-pin slew (leaf buffers under every tree net), the event write-back
-setup path (a copy of the reinsertion key), and the estimate against
-extraction at global route (within 10 ps).
+Closed since R8: setup (met at every corner), port skew (a tree buffer
+whose loads lie beyond a macro now hands them to a buffer in their
+middle). Closed since R7: IR drop, the routing-rule, DRC and LVS misses,
+the sign-off RTL comparison, clock-pin slew, the event write-back setup
+path and the estimate against extraction at global route.
 
-Open, each in signoff/pending with its figure: setup (-26.4 ps at 6
-endpoints) and hold (-20.9 ps at FF) on the routed layout, since the ECO
-stage's first round broke the routing and was rejected (run record R8a);
-port skew (79.8 ps); data slew at 54 pins; the stage balance (113.3 ps);
-and the ring hold-cell budget (1,328 against 1,100). The design is not
-signed off, and no release has been made.
+Open, each in signoff/pending with its figure: hold (-14.5 ps at FF, 33
+endpoints) and data slew (44 pins at SS), which the ECO stage repaired in
+a round that lost 70.7 ps of setup once the layout was routed again, so
+the round was not taken; the stage balance (124.6 ps); and the ring
+hold-cell budget (1,324 against 1,100, missed by three attempts). The
+design is not signed off.
+
+## Release 1.0
+
+Release 1.0 is the layout of run R9, handed over with the views that
+`make views` writes (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
+the SDC of each mode), the Integration Notes and the stage slack table in
+doc/. Its sign-off verdict is SIGNOFF OPEN without `--release` and SIGNOFF
+FAIL with it, since the release bars fail every open item. It is not
+signed off: hold misses by up to 14.5 ps at FF and 44 pins exceed the data
+slew limit at SS, and two of the plan's targets (stage balance, ring hold
+cells) are missed. Integration must keep the margins that the Integration
+Notes, section 8, give for these.
 
 ## Tools
 
@@ -86,7 +97,7 @@ signed off, and no release has been made.
     make                  # synthesis to GDS through the ECO stage, with the views
     make views            # LEF, Liberty (SS, TT, FF, one session each), netlist, SPEF, SDC of each mode
     make signoff          # the layout, then signoff run (both modes, SS, TT, FF) and the own checks
-    make stage-table RUN=R8   # doc/stage_slack.rst from the layout that make signoff timed
+    make stage-table RUN=R9   # doc/stage_slack.rst from the layout that make signoff timed
     make picture          # runs/layout_final.png and runs/layout_routed.png from the final layout
     make ci               # the test command that .ci/run calls (tests/ci.sh)
     tests/units.sh        # unit benches and the chained-ring bench
