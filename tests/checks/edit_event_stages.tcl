@@ -1,8 +1,8 @@
 # ============================================================================
-# edit_event_stages.tcl : four flops after stream_s12[0]
+# edit_event_stages.tcl : four flops after reinsert_stream_s12[7]
 # ============================================================================
 
-set source [$block findInst {u_event.stream_s12\[0\]_reg}]
+set source [$block findInst {u_event.reinsert_stream_s12\[7\]_reg}]
 set output [$source findITerm QN]
 set net [$output getNet]
 set clock [[$source findITerm CLK] getNet]
