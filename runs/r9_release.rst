@@ -107,9 +107,29 @@ Own checks: register fanout 19 (pass), SLVT 12.9% (pass), outline 3:2
 (pass), the through bus exactly 2 stages and pop to reinsertion 12 cycles
 (pass). The standard cells number 64,155 with flops and gates, 3,672 of
 them hold cells; the review-count check counts 1,324 on ring_clk paths
-(fail) and the stage-balance check 124.6 ps (fail). @SCAN@
+(fail) and the stage-balance check 124.6 ps (fail).Scan shift through all 16 chains (9,943
+flops, the same chains as R8) and the four-state simulation pass.
 
-@VERDICTS@
+The broken-input runs of the own checks passed 20 of 21 cases. The latency
+check passed the input that should have broken it: the input adds four
+flops after ``u_event.stream_s12[0]``, which since the reinsertion copy of
+FP-1 no longer leads back to the heap (the longest path now starts at
+``reinsert_stream_s12[7]``). The input now adds them after
+``reinsert_stream_s12[7]``, and the check fails on it with 16 cycles; the
+other 13 layout cases were not run again.
+
+The two runs at commit 43377c6, on the same build, gave::
+
+   signoff run signoff/wicker_tge.toml
+   SIGNOFF OPEN wicker_tge (not signed off): 28 passed; open: slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels
+
+   signoff run signoff/wicker_tge.toml --release
+   SIGNOFF FAIL wicker_tge (not signed off): 28 passed; failed: slack,
+   electrical; not applicable: frozen, antenna, rebuilt, levels
+
+The release run's record check compared its figures with runs/signoff.csv,
+which ``make signoff`` wrote, and passed (16 of 16).
 
 Not run
 =======

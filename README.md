@@ -72,8 +72,9 @@ design is not signed off.
 Release 1.0 is the layout of run R9, handed over with the views that
 `make views` writes (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
 the SDC of each mode), the Integration Notes and the stage slack table in
-doc/. Its sign-off verdict is SIGNOFF OPEN without `--release` and SIGNOFF
-FAIL with it, since the release bars fail every open item. It is not
+doc/. Its sign-off verdict is SIGNOFF OPEN without `--release` (28 checks
+pass, slack and electrical open) and SIGNOFF FAIL with it, since the
+release bars fail every open item. It is not
 signed off: hold misses by up to 14.5 ps at FF and 44 pins exceed the data
 slew limit at SS, and two of the plan's targets (stage balance, ring hold
 cells) are missed. Integration must keep the margins that the Integration
