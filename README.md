@@ -78,7 +78,8 @@ release bars fail every open item. It is not
 signed off: hold misses by up to 14.5 ps at FF and 44 pins exceed the data
 slew limit at SS, and two of the plan's targets (stage balance, ring hold
 cells) are missed. Integration must keep the margins that the Integration
-Notes, section 8, give for these.
+Notes, section 8, give for these. At the commit that carries this README,
+`make` in the release clone found every stage up to date.
 
 ## Tools
 
