@@ -107,7 +107,7 @@ stitch_settings    = $(openroad_settings) SCAN_ENABLE_PORT SCAN_CORE_CHAINS SCAN
 cts_settings       = $(openroad_settings) SCAN_ENABLE_PORT SCAN_CORE_CHAINS MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT SETUP_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_BUFFER CTS_LEAF_SIZE CTS_LEAF_SPAN CTS_BRANCH_SPAN CTS_MACRO_BUFFER CTS_DELAY_STEP SLEW_MARGIN HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT
 grt_settings       = $(cts_settings)
 drt_settings       = $(openroad_settings) MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_THREADS
-eco_settings       = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT ROUTE_ITERATIONS HOLD_CELLS HOLD_BUFFER_PERCENT RCX_RULES ECO_ROUNDS ECO_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_CELL ECO_HOLD_SETUP_ROOM ECO_FIXED_CELLS ECO_CLOCK_BUFFERS
+eco_settings       = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT ROUTE_ITERATIONS HOLD_CELLS HOLD_BUFFER_PERCENT RCX_RULES ECO_ROUNDS ECO_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN ECO_HOLD_CELL ECO_HOLD_SETUP_ROOM ECO_FIXED_CELLS ECO_CLOCK_BUFFERS
 finish_settings    = $(openroad_settings) FILL_CELLS RCX_RULES
 reports_settings   = $(openroad_settings) MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT UNIT_PREFIXES
 
@@ -178,10 +178,10 @@ drt: $(DRT_OUT)
 $(DRT_OUT): $(call hashes,$(GRT_OUT) flow/detail_route.tcl) $(COMMON) $(BUILD)/settings/drt.env | $(LIBS)
 	$(call run,drt,drt,$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
 
-# The ECO reads detailed_route's options from detail_route.tcl, and times
-# the shift mode too.
+# The ECO reads detailed_route's options from detail_route.tcl and the
+# routing stage's guides, and times the shift mode too.
 eco: $(ECO_OUT)
-$(ECO_OUT): $(call hashes,$(DRT_OUT) flow/eco.tcl flow/detail_route.tcl constraints/$(DESIGN).shift.sdc) $(COMMON) $(BUILD)/settings/eco.env | $(LIBS) $(TT_LIBS)
+$(ECO_OUT): $(call hashes,$(DRT_OUT) $(BUILD)/grt/$(DESIGN).guide flow/eco.tcl flow/detail_route.tcl constraints/$(DESIGN).shift.sdc) $(COMMON) $(BUILD)/settings/eco.env | $(LIBS) $(TT_LIBS)
 	$(call run,eco,eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 final: $(FINAL_OUT)

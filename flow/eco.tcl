@@ -294,12 +294,63 @@ proc route {} {
 }
 
 # ----------------------------------------------------------------------------
+# Guides
+# ----------------------------------------------------------------------------
+# Reads a guide file into a dict of net name -> guide lines.
+proc read_guide_file {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set guides {}
+  set net ""
+  set body {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {$net eq ""} {
+      set net $line
+    } elseif {$line eq "("} {
+      set body {}
+    } elseif {$line eq ")"} {
+      dict set guides $net $body
+      set net ""
+    } else {
+      lappend body $line
+    }
+  }
+  if {$net ne ""} {
+    utl::error FLW 419 "guide file $path ends inside net $net"
+  }
+  return $guides
+}
+
+# Writes a guide file that takes the new guide for each changed net and for
+# each net that the old file lacks, and the old guide for every other net.
+# Returns the count of nets that keep their old guide.
+proc merge_guides {old_path new_path changed out_path} {
+  set old [read_guide_file $old_path]
+  set new [read_guide_file $new_path]
+  set kept 0
+  set file [open $out_path w]
+  dict for {net body} $new {
+    if {![dict exists $changed $net] && [dict exists $old $net]} {
+      set body [dict get $old $net]
+      incr kept
+    }
+    puts $file "$net\n(\n[join $body \n]\n)"
+  }
+  close $file
+  return $kept
+}
+
+# ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 set scan_enable [get_ports $::env(SCAN_ENABLE_PORT)]
 set table {}
 set violations {0}
 set taken 0
+set guide_file $::env(BUILD)/grt/$design.guide
 
 for {set round 0} {1} {incr round} {
   set shift [extract $round]
@@ -331,6 +382,9 @@ for {set round 0} {1} {incr round} {
   }
 
   # Repair on extracted parasitics
+  # The global router can't run incrementally through the repair: it stops
+  # repair_timing with GRT-0703, even with the routing stage's guides read
+  # in (R9, and a trial on R9's routed database).
   set cells_before [cell_snapshot]
   set nets_before  [net_snapshot]
   remove_fillers
@@ -339,9 +393,10 @@ for {set round 0} {1} {incr round} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
   # scan_en is released for hold, so that shift paths are repaired too.
+  # Hold cells keep the setup that the repair above has just won.
   unset_case_analysis $scan_enable
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 \
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
   mend_hold [expr {$round + 1}]
   set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
@@ -363,26 +418,54 @@ for {set round 0} {1} {incr round} {
   }
 
   # Routing again
-  # Incremental global routing stopped repair with GRT-0703 on R9, and the
-  # router's incremental pass stopped on pins of untouched nets without
-  # access points (DRT-1231, R8a and R8d). Every wire is therefore removed,
-  # and the layout is routed again from a new global route.
-  set changed 0
+  # The router's incremental pass stopped on pins of untouched nets without
+  # access points (DRT-1231, R8a and R8d), and a layout routed again from a
+  # new global route lost 70.7 ps of setup (R9). Every wire is therefore
+  # removed and the whole layout routed again, each net on a guide: the
+  # guide of the round before where the net and its cells are unchanged, a
+  # new global route's where repair changed its pins or moved or resized one
+  # of its cells.
+  set changed {}
   dict for {name pins} [net_snapshot] {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-      incr changed
+      dict set changed $name 1
     }
   }
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
     }
   }
-  utl::info FLW 414 "round [expr {$round + 1}]: $changed nets changed, every net routed again"
-
+  set next [expr {$round + 1}]
   global_route \
     -congestion_iterations 50 \
-    -congestion_report_file $out/congestion[expr {$round + 1}].rpt
+    -congestion_report_file $out/congestion$next.rpt
+  write_guides $out/round$next.new.guide
+  set kept [merge_guides $guide_file $out/round$next.new.guide $changed $out/round$next.guide]
+  set guide_file $out/round$next.guide
+  read_guides $guide_file
+
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    utl::error FLW 418 "[llength $unguided] nets have no guide: [lrange $unguided 0 9]"
+  }
+  utl::info FLW 414 "round $next: [dict size $changed] nets changed and take new guides, $kept keep theirs, every net routed again"
+
   route
   global_connect
   keep_clock_network 0

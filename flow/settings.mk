@@ -150,18 +150,24 @@ export FILL_CELLS       = $(foreach vt,$(patsubst %VT,%,$(VT_FLAVOURS)),FILLER_A
 # ----------------------------------------------------------------------------
 # Timed on extracted parasitics at SS, TT and FF, as at sign-off. Hold
 # endpoints that repair leaves get a delay cell where setup at SS has the
-# room. The clock tree, registers and clock gates stay as built. Setup is
-# repaired to 25 ps, which keeps the event pipeline's logic stages within
-# 95 ps of the lightest one (s11, 116 ps in R8).
+# room. The clock tree, registers and clock gates stay as built.
 export TT_LIBS              = $(addprefix $(LIB_CACHE)/,$(call kit_libs,TT))
-# On R9 a round that repaired on the extracted layout and routed it again
-# lost 70.7 ps of setup and 8.1 ps of hold at FF, so the stage extracts and
-# times the routed layout and runs no round.
-export ECO_ROUNDS           = 0
+# One round: repair on the extracted layout, then every net routed again on
+# its guide (the routing stage's guide unless repair changed the net). R9's
+# round, routed from a new global route, lost 70.7 ps of setup.
+export ECO_ROUNDS           = 1
 export ECO_THREADS          = 14
-export ECO_SETUP_MARGIN     = 25
-export ECO_HOLD_MARGIN      = 10
-export ECO_SLEW_MARGIN      = 10
+# Setup is repaired to 55 ps at SS. R9's two tightest logic stages of the
+# event pipeline (s13 +17.8 ps, s4 +34.3 ps) then come within 95 ps of the
+# lightest (s12 +142.4 ps); 174 endpoints lay under 50 ps there. Hold cells
+# leave 50 ps of setup, and hold is repaired to 15 ps, 5 ps over the routing
+# stage's margin, for the change that routing again brings.
+export ECO_SETUP_MARGIN      = 55
+export ECO_HOLD_MARGIN       = 15
+export ECO_HOLD_SETUP_MARGIN = 50
+# Slew margin in percent of Liberty's limit: R9's worst nets were 24% over
+# it after extraction though repair at global route had left 20% below.
+export ECO_SLEW_MARGIN       = 20
 export ECO_HOLD_CELL        = HB2xp67_ASAP7_75t_L
 export ECO_HOLD_SETUP_ROOM  = 60
 export ECO_FIXED_CELLS      = */SDF* */DFF* */ASYNC_DFF* */ICG*
