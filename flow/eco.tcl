@@ -235,24 +235,45 @@ proc net_snapshot {} {
 # gets a delay cell ahead of its own pin, where setup at SS leaves room.
 proc mend_hold {round} {
   set mended 0
-  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max -1e-3]
-  foreach end $ends {
-    set pin [$end pin]
-    if {[$pin is_top_level_port]} continue
-    set name [get_full_name $pin]
-    set setup 1e30
-    foreach path [find_timing_paths -path_delay max -to [get_pins $name] -corner ss] {
-      set setup [$path slack]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set inserted 0
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5]
+    foreach end $ends {
+      set pin [$end pin]
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name $pin]
+      set setup 1e30
+      foreach path [find_timing_paths -path_delay max -to $pin -corner ss] {
+        set setup [$path slack]
+      }
+      if {$setup < $::env(ECO_HOLD_SETUP_ROOM)} {
+        utl::warn FLW 407 "$name has [format %.1f [$end slack]] ps of hold with [format %.1f $setup] ps of setup, left"
+        continue
+      }
+      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
+        -buffer_name eco${round}_hold$mended -net_name eco${round}_hold_net$mended
+      incr mended
+      incr inserted
     }
-    if {$setup < $::env(ECO_HOLD_SETUP_ROOM)} {
-      utl::warn FLW 407 "$name misses hold by [format %.1f [$end slack]] ps with [format %.1f $setup] ps of setup, left"
-      continue
-    }
-    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $name] \
-      -buffer_name eco${round}_hold$mended -net_name eco${round}_hold_net$mended
-    incr mended
+    if {!$inserted} break
   }
-  utl::info FLW 408 "$mended hold endpoints mended by insert_buffer"
+  utl::info FLW 408 "$mended delay cells inserted at hold endpoints"
+}
+
+# Hold cells are kept from setup repair, which would otherwise trade them
+# for faster buffers and leave hold to be repaired again: R10's first round
+# resized a ring hold chain's cell to BUFx4 for a crossing path, and hold
+# repair then put a new cell at the chain's head, 11 ps past the setup of
+# that path.
+proc keep_hold_cells {flag} {
+  foreach inst [$::block getInsts] {
+    foreach pattern $::env(HOLD_CELLS) {
+      if {[string match [lindex [split $pattern /] end] [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch $flag
+        break
+      }
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -389,17 +410,34 @@ for {set round 0} {1} {incr round} {
   set nets_before  [net_snapshot]
   remove_fillers
 
+  # The scan-enable tree is a constant under the func mode's case analysis,
+  # and repair_design skips it then, while sign-off judges its slew in
+  # both modes (R10's first round left its 12 pins over the limit).
+  unset_case_analysis $scan_enable
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  set_case_analysis 0 $scan_enable
+
+  keep_hold_cells 1
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  keep_hold_cells 0
 
   # scan_en is released for hold, so that shift paths are repaired too.
-  # Hold cells keep the setup that the repair above has just won.
+  # Hold repair left a crossing path 11 ps short of setup in R10's first
+  # round, though it was told to leave 50 ps, so setup is repaired again
+  # afterwards with the hold cells kept.
   unset_case_analysis $scan_enable
   unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-  mend_hold [expr {$round + 1}]
   set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  set_case_analysis 0 $scan_enable
+
+  keep_hold_cells 1
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  keep_hold_cells 0
+
+  unset_case_analysis $scan_enable
+  mend_hold [expr {$round + 1}]
   set_case_analysis 0 $scan_enable
 
   # Only new and resized cells move.
