@@ -261,7 +261,7 @@ proc mend_hold {round} {
 }
 
 # Hold cells are kept from setup repair, which would otherwise trade them
-# for faster buffers and leave hold to be repaired again: R10's first round
+# for faster buffers and leave hold to be repaired again: R10a
 # resized a ring hold chain's cell to BUFx4 for a crossing path, and hold
 # repair then put a new cell at the chain's head, 11 ps past the setup of
 # that path.
@@ -412,7 +412,7 @@ for {set round 0} {1} {incr round} {
 
   # The scan-enable tree is a constant under the func mode's case analysis,
   # and repair_design skips it then, while sign-off judges its slew in
-  # both modes (R10's first round left its 12 pins over the limit).
+  # both modes (R10a left its 12 pins over the limit).
   unset_case_analysis $scan_enable
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   set_case_analysis 0 $scan_enable
@@ -422,7 +422,7 @@ for {set round 0} {1} {incr round} {
   keep_hold_cells 0
 
   # scan_en is released for hold, so that shift paths are repaired too.
-  # Hold repair left a crossing path 11 ps short of setup in R10's first
+  # Hold repair left a crossing path 11 ps short of setup in R10a's
   # round, though it was told to leave 50 ps, so setup is repaired again
   # afterwards with the hold cells kept.
   unset_case_analysis $scan_enable

@@ -157,12 +157,14 @@ export TT_LIBS              = $(addprefix $(LIB_CACHE)/,$(call kit_libs,TT))
 # round, routed from a new global route, lost 70.7 ps of setup.
 export ECO_ROUNDS           = 1
 export ECO_THREADS          = 14
-# Setup is repaired to 55 ps at SS. R9's two tightest logic stages of the
-# event pipeline (s13 +17.8 ps, s4 +34.3 ps) then come within 95 ps of the
-# lightest (s12 +142.4 ps); 174 endpoints lay under 50 ps there. Hold cells
-# leave 50 ps of setup, and hold is repaired to 15 ps, 5 ps over the routing
-# stage's margin, for the change that routing again brings.
-export ECO_SETUP_MARGIN      = 55
+# Setup is repaired to 70 ps at SS, so that the event pipeline's logic
+# stages lie within 95 ps of the lightest (s11, +147.0 ps after R10a's
+# round): that round repaired to 55 ps and its tightest stages came out of
+# routing at +39.7 (s13) and +44.7 ps (s12). Hold cells leave 50 ps of
+# setup, and hold is repaired to 15 ps, 5 ps over the routing stage's
+# margin, for the change that routing again brings (+12.6 ps at FF after
+# R10a).
+export ECO_SETUP_MARGIN      = 70
 export ECO_HOLD_MARGIN       = 15
 export ECO_HOLD_SETUP_MARGIN = 50
 # Slew margin in percent of Liberty's limit: R9's worst nets were 24% over
