@@ -241,7 +241,8 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        state word no longer drives the compares. The gated groups are balanced
        by the tree of FP-3, and the rest is left to the ECO stage.
      - Sign-off slack and the stage table: the write-back path (s13) has +2.7
-       ps in R8 and +17.8 ps in R9, and setup is met at every corner in R9
+       ps in R8, +17.8 ps in R9 and +55.7 ps in R10, and setup is met at
+       every corner in R9 and R10
      - Passes
    * - FP-2
      - Extraction lost 81 ps against the global-route estimate (R7), so repair
@@ -290,7 +291,8 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        1,048 cells. The kit's slower SRAM-Vt delay cells are outside the
        libraries that sign-off times.
      - Own review-count check: 1,318 (R7), 1,328 (R8), 1,315 with the chain
-       along the data path (R8c, tree stage), 1,324 (R9)
+       along the data path (R8c, tree stage), 1,324 (R9), 1,331 (R10); hold
+       itself is met at SS, TT and FF in R10 (+6.7 ps at FF)
      - Open, missed by three attempts
    * - FP-6
      - 57 pins over Liberty's 320 ps at SS, worst 373 ps at a scan input: chain
@@ -298,11 +300,13 @@ numbered FP-1 to FP-12, and each names the run that covers it.
      - Minor
      - Chains cut into wedges around the scan ports and run out and back, BUFx4
        port buffers, and a 20% slew margin in repair at placement and global
-       route.
+       route. The ECO round repairs slew on the extracted layout with the scan
+       enable released: under the func mode's case analysis the scan-enable
+       tree is a constant, which repair skipped (R10a).
      - Sign-off electrical check: 54 pins over at SS in R8, 44 in R9 (worst
-       398 ps in the scan-enable buffer tree), 30 at TT and 29 at FF. The ECO
-       round of R9 repaired them but was not taken.
-     - Open
+       398 ps in the scan-enable buffer tree), 12 in R10a, 0 at every corner
+       in R10 (worst 302 ps)
+     - Passes
    * - FP-7
      - Static IR drop 12.7% on VDD and 5.6% on VSS against 3% per rail; 56.6 of
        the 88.9 mV lay in M7 straps 21.6 um apart per rail.
@@ -350,11 +354,13 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        reinsertion stage s13 (R7 under this definition: 187.2 ps). The
        generators step a cycle early, so the draw is one XOR of the stepped
        state (the table-address path of s4 had 19 ps), and the reinsertion key
-       has its own copy (FP-1).
+       has its own copy (FP-1). The ECO round repairs setup to 70 ps on the
+       extracted layout, which lifts the tightest stages (s13, s4, s9).
      - Own stage-balance check and stage table: 113.3 ps in R8 (s13 +2.7 to
-       s11 +116.0), 124.6 ps in R9 (s13 +17.8 to s12 +142.4); the ECO round's
-       25 ps setup margin, meant to lift s13, was not taken
-     - Open
+       s11 +116.0), 124.6 ps in R9 (s13 +17.8 to s12 +142.4), 107.3 ps in
+       R10a (setup repaired to 55 ps in the ECO round), 92.2 ps in R10 (s13
+       +55.7 to s11 +147.9, setup repaired to 70 ps)
+     - Passes
    * - FP-12
      - Most cells of the layout picture were unnamed logic, test inputs lay
        outside tests/cases, and the clock-gate model existed four times.

@@ -148,6 +148,26 @@ at FF. The DRC count is the sum of the kit deck's findings on the GDS.
      - 0
      - 9,130
      - r9_release.rst
+   * - R10a
+     - 84ae4f8
+     - ECO round on R9's routed layout, every net routed again on its old guide unless repaired; setup missed on four crossing bits
+     - -11.0
+     - -35.2
+     - +12.6
+     - 
+     - 
+     - 
+     - r10_closure.rst
+   * - R10
+     - 303a3ef
+     - ECO round on R9's routed layout, GDS and sign-off, SIGNOFF PASS
+     - +18.2
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 9,304
+     - r10_closure.rst
 
 The placement picture in ``layout_placed.png`` is made from the R5 database
 by ``make picture`` (flow/picture.py), with cells coloured by unit: heap red,
@@ -156,5 +176,5 @@ crossing brown, control pink, unnamed logic grey and macros dark grey.
 
 The pictures ``layout_final.png`` (every cell coloured by unit, or by the
 kind of cell that the layout flow adds, with a legend) and
-``layout_routed.png`` (the GDS with its metal layers) are made from the R9
+``layout_routed.png`` (the GDS with its metal layers) are made from the R10
 layout by ``make picture``.

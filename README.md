@@ -9,7 +9,7 @@ passes through it west to east in exactly two flop stages. It is one flat
 ASAP7 hard macro, `wicker_tge`, closed at 943 ps (SS, 0.63 V, 100 C), with
 seven SRAM macros and a configuration ring on its own clock.
 
-![Final layout of release 1.0 (run R9), cells coloured by unit](runs/layout_final.png)
+![Final layout of run R10, cells coloured by unit](runs/layout_final.png)
 
 The routed layout from its GDS is in [runs/layout_routed.png](runs/layout_routed.png).
 
@@ -21,65 +21,66 @@ table in [runs/runs.rst](runs/runs.rst).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained | 530.0 M descriptors/s | 530.2 (bench run `workload`) | R9 |
-| Through-bus latency | exactly 2 cycles | 2 for all 544 bits, traced in the final netlist | R9 |
-| Pop to reinsertion | at most 15 cycles | 12, register depth in the final netlist | R9 |
-| Setup, func, SS/TT/FF | no violation at 943 ps | +10.1 / +132.9 / +184.7 ps WNS (heap level-7 read address to the level-5 step at SS) | R9 |
-| Hold, SS/TT/FF | no violation | -4.7 / -10.5 / -14.5 ps (3 / 10 / 33 endpoints, event-pipeline stage registers) | R9 |
-| Shift mode, 100 MHz | no violation | setup +16.4 ps at SS; hold as in func | R9 |
-| Port skew | within 5% of the period (47.2 ps) | 28.1 / 19.5 / 13.9 ps at SS/TT/FF, no port register over | R9 |
-| Clock-pin slew | 60 ps | 27.2 ps worst (TT), met at every corner | R9 |
-| Data slew | Liberty's 320 ps | 44 pins over at SS (scan-enable buffer tree, worst 398 ps), 30 at TT, 29 at FF | R9 |
-| Cells | about 50,000 placed | 64,489 placed cells by sign-off (64,155 without ties, 3,672 of them hold cells), 7 macros; 50,633 logic cells | R9 |
-| SLVT share | at most 32% | 12.9% (8,304 of 64,155 cells) | R9 |
-| Register fanout | at most 24 loads | 19 at most, 0 registers over | R9 |
-| Event-pipeline stage balance | within 95 ps | 124.6 ps (s13 +17.8 ps to s12 +142.4 ps); 113.3 ps in R8 | R9 |
-| Outline | 3:2, long side east-west, 54% | core 184.68 x 123.12 um, die 191.16 x 127.44 um (24,361 um2), both 3:2 | R9 |
-| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | R9 |
-| Static IR drop | 3% per rail | VDD 2.51% (17.6 mV), VSS 1.66% (11.6 mV), at 65.7 mW | R9 |
-| Routing, DRC, LVS | no rule broken | 0 routing markers, 0 DRC markers judged (52 of 260 windows), LVS passes | R9 |
-| RTL against netlist | every register | every register and macro input proved | R9 |
-| Coverage | 90% of lines and branches | 100% | R9, CI |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | R9, CI |
-| Planted faults | each caught | 14 of 14 caught by their bench runs | R9 |
-| Ring hold cells (plan, DR-9) | about 1,000 | 1,324 on ring_clk paths, own check limit 1,100 | R9 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (slack, electrical); with `--release`, SIGNOFF FAIL | R9 |
+| Throughput, sustained | 530.0 M descriptors/s | 530.2 (bench run `workload`) | R10 |
+| Through-bus latency | exactly 2 cycles | 2 for all 544 bits, traced in the final netlist | R10 |
+| Pop to reinsertion | at most 15 cycles | 12, register depth in the final netlist | R10 |
+| Setup, func, SS/TT/FF | no violation at 943 ps | +18.2 / +158.5 / +202.4 ps WNS | R10 |
+| Hold, SS/TT/FF | no violation | +15.6 / +18.2 / +6.7 ps WNS, both modes | R10 |
+| Shift mode, 100 MHz | no violation | setup +39.7 / +327.3 / +482.2 ps at SS/TT/FF; hold as in func | R10 |
+| Port skew | within 5% of the period (47.2 ps) | 27.7 / 19.1 / 14.1 ps at SS/TT/FF, no port register over | R10 |
+| Clock-pin slew | 60 ps | 27.2 ps worst (TT), met at every corner | R10 |
+| Data slew | Liberty's 320 ps | 0 pins over at every corner, worst 302 ps (FF) | R10 |
+| Cells | about 50,000 placed | 66,115 placed cells by sign-off (65,781 without ties, 5,063 of them hold cells), 7 macros; 50,633 logic cells | R10 |
+| SLVT share | at most 32% | 13.5% (8,847 of 65,781 cells) | R10 |
+| Register fanout | at most 24 loads | 19 at most, 0 registers over | R10 |
+| Event-pipeline stage balance | within 95 ps | 92.2 ps (s13 +55.7 ps to s11 +147.9 ps) | R10 |
+| Outline | 3:2, long side east-west, 54% | core 184.68 x 123.12 um, die 191.16 x 127.44 um (24,361 um2), both 3:2 | R10 |
+| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | R10 |
+| Static IR drop | 3% per rail | VDD 2.52% (17.6 mV), VSS 1.66% (11.6 mV), at 65.9 mW | R10 |
+| Routing, DRC, LVS | no rule broken | 0 routing markers, 0 DRC markers judged (52 of 260 windows), LVS passes | R10 |
+| RTL against netlist | every register | every register and macro input proved | R10 |
+| Coverage | 90% of lines and branches | 100% | R10, CI |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | R10, CI |
+| Planted faults | each caught | 14 of 14 caught by their bench runs | R10 |
+| Ring hold cells (plan, DR-9) | about 1,000 | 1,331 on ring_clk paths, own check limit 1,100 (missed by three attempts) | R10 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass) | R10 |
 
 ## Status
 
-Figures come from run R9 (runs/r9_release.rst): `make signoff` in a clean
-clone with a build folder that started empty, the layout flow of commit
-7d2cca8, then the sign-off command without and with `--release` at commit
-43377c6, which adds only the sign-off record and the pending list. The
+Figures come from run R10 (runs/r10_closure.rst): `make signoff` in a clean
+clone at commit 1639900, on a build folder copied from R9's, whose stages
+from synthesis to detailed routing have the same inputs and were kept by
+their content hashes; the ECO stage (flow of commit 303a3ef) and every
+stage after it ran anew. The sign-off command gave SIGNOFF PASS with 29
+checks passed (frozen, antenna, rebuilt and levels not applicable). The
 RTL changed after the freeze by the two changes listed in the Wicker-TGE
 Specification, section 13, each with the report that called for it.
 
-Closed since R8: setup (met at every corner), port skew (a tree buffer
-whose loads lie beyond a macro now hands them to a buffer in their
-middle). Closed since R7: IR drop, the routing-rule, DRC and LVS misses,
-the sign-off RTL comparison, clock-pin slew, the event write-back setup
-path and the estimate against extraction at global route.
+Closed since R9: hold, data slew and the event-pipeline stage balance,
+by the ECO round on the routed layout, which repairs on the extracted
+layout at SS, TT and FF and routes every net again on the routing stage's
+guide unless repair changed it. Closed since R8: setup and port skew.
+Closed since R7: IR drop, the routing-rule, DRC and LVS misses, the
+sign-off RTL comparison, clock-pin slew, the event write-back setup path
+and the estimate against extraction at global route.
 
-Open, each in signoff/pending with its figure: hold (-14.5 ps at FF, 33
-endpoints) and data slew (44 pins at SS), which the ECO stage repaired in
-a round that lost 70.7 ps of setup once the layout was routed again, so
-the round was not taken; the stage balance (124.6 ps); and the ring
-hold-cell budget (1,324 against 1,100, missed by three attempts). The
-design is not signed off.
+Open: the ring hold-cell budget of the plan (1,331 cells on ring_clk paths
+against the own check's 1,100), missed by three attempts and listed in
+signoff/pending with its cause. No build of R10 started from an empty
+folder; release 1.0 (R9) did.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the layout of run R9, handed over with the views that
-`make views` writes (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
-the SDC of each mode), the Integration Notes and the stage slack table in
-doc/. Its sign-off verdict is SIGNOFF OPEN without `--release` (28 checks
-pass, slack and electrical open) and SIGNOFF FAIL with it, since the
-release bars fail every open item. It is not
-signed off: hold misses by up to 14.5 ps at FF and 44 pins exceed the data
-slew limit at SS, and two of the plan's targets (stage balance, ring hold
-cells) are missed. Integration must keep the margins that the Integration
-Notes, section 8, give for these. At the commit that carries this README,
-`make` in the release clone found every stage up to date.
+The layout of run R10 is the one to hand over: it passes sign-off, and its
+views come from `make views` in R10's build (GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF and the SDC of each mode), with the Integration Notes
+and the stage slack table in doc/. Integration keeps the margins of the
+Integration Notes, section 8.
+
+Release 1.0 was the layout of run R9 (tag v1.0), built from an empty build
+folder. It was not signed off: SIGNOFF OPEN without `--release` (hold
+missed by up to 14.5 ps at FF, 44 pins over the data slew limit) and
+SIGNOFF FAIL with it. R10 starts from its routed database.
 
 ## Tools
 
