@@ -144,6 +144,20 @@ review-count check fails on 1,331 hold cells on ring_clk paths against its
 limit of 1,100, the one open item. The broken-input runs of the own checks
 passed all 21 cases (14 layout, 5 scan shift, 2 four-state).
 
+Release run
+===========
+
+Records commit 18a8b5b carries runs/signoff.csv from the run above. In a
+clean clone at that commit on the same build folder, ``make all`` ran no
+stage, and the sign-off command with ``--release`` gave::
+
+   signoff run signoff/wicker_tge.toml --release
+   SIGNOFF PASS wicker_tge: 30 passed; not applicable: frozen, antenna,
+   rebuilt, levels
+
+Its record check compared its figures with runs/signoff.csv and passed (16
+of 16). This layout is release 1.1.
+
 Not run
 =======
 

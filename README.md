@@ -71,11 +71,14 @@ folder; release 1.0 (R9) did.
 
 ## Releases
 
-The layout of run R10 is the one to hand over: it passes sign-off, and its
-views come from `make views` in R10's build (GDS, LEF, Liberty at SS, TT
-and FF, netlist, SPEF and the SDC of each mode), with the Integration Notes
-and the stage slack table in doc/. Integration keeps the margins of the
-Integration Notes, section 8.
+Release 1.1 is the layout of run R10 and the one to hand over. Its views
+come from `make views` in R10's build (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and the SDC of each mode), with the Integration Notes and the
+stage slack table in doc/. The sign-off command with `--release`, run from
+a clean clone at commit 18a8b5b on R10's build, gave SIGNOFF PASS (30
+checks passed, the record check 16 of 16 against runs/signoff.csv); at that
+commit `make` in the clone found every stage up to date. Integration keeps
+the margins of the Integration Notes, section 8.
 
 Release 1.0 was the layout of run R9 (tag v1.0), built from an empty build
 folder. It was not signed off: SIGNOFF OPEN without `--release` (hold
@@ -100,7 +103,7 @@ SIGNOFF FAIL with it. R10 starts from its routed database.
     make                  # synthesis to GDS through the ECO stage, with the views
     make views            # LEF, Liberty (SS, TT, FF, one session each), netlist, SPEF, SDC of each mode
     make signoff          # the layout, then signoff run (both modes, SS, TT, FF) and the own checks
-    make stage-table RUN=R9   # doc/stage_slack.rst from the layout that make signoff timed
+    make stage-table RUN=R10  # doc/stage_slack.rst from the layout that make signoff timed
     make picture          # runs/layout_final.png and runs/layout_routed.png from the final layout
     make ci               # the test command that .ci/run calls (tests/ci.sh)
     tests/units.sh        # unit benches and the chained-ring bench
