@@ -14,8 +14,14 @@ export SHIFT_SDC = $(CURDIR)/constraints/$(DESIGN).shift.sdc
 
 include flow/settings.mk
 
-OPENROAD = openroad -exit -no_splash -threads $(THREADS)
-YOSYS    = yosys -q -c
+# Yosys and OpenROAD keep some containers in the order of their objects'
+# addresses. Synthesis sorts its design where that order showed (synth.tcl),
+# and every tool of the flow runs with address-space randomization off, so
+# that addresses repeat from run to run as far as the tool's own threads
+# let them; its children inherit that.
+NO_ASLR  = setarch -R
+OPENROAD = $(NO_ASLR) openroad -exit -no_splash -threads $(THREADS)
+YOSYS    = $(NO_ASLR) yosys -q -c
 
 # A clean clone has no build link, so the folder is then made in place.
 BUILD_MADE := $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
@@ -198,7 +204,7 @@ $(BUILD)/final/$(DESIGN).%.sdc: $(call hashes,$(FINAL_OUT) flow/mode_sdc.tcl con
 
 gds: $(GDS_OUT)
 $(GDS_OUT): $(call hashes,$(FINAL_OUT) flow/stream.py)
-	$(call run,stream,final,$(PYTHON_EXE) $(FLOW_DIR)/stream.py $(TECHNOLOGY_LYT) $(BUILD)/final/$(DESIGN).def $@ $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS))
+	$(call run,stream,final,$(NO_ASLR) $(PYTHON_EXE) $(FLOW_DIR)/stream.py $(TECHNOLOGY_LYT) $(BUILD)/final/$(DESIGN).def $@ $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS))
 
 reports: $(REPORTS_OUT)
 $(REPORTS_OUT): $(call hashes,$(PLACE_OUT) flow/reports.tcl) $(COMMON) $(BUILD)/settings/reports.env | $(LIBS)
@@ -218,7 +224,13 @@ bumps: $(PDN_OUT)
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff: $(GDS_OUT) $(VIEWS_OUT)
+	flow/fingerprints.sh $(BUILD) $(BUILD)/fingerprints.txt
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) checks/signoff.sh
+
+# Every stage's fingerprint, to compare two builds stage by stage
+.PHONY: fingerprints
+fingerprints:
+	flow/fingerprints.sh $(BUILD) $(BUILD)/fingerprints.txt
 
 # The per-stage slack table of the hand-off, from the layout that make
 # signoff has timed: make stage-table RUN=R8

@@ -233,25 +233,34 @@ proc net_snapshot {} {
 # ----------------------------------------------------------------------------
 # repair_timing -hold can stop with a few endpoints left (RSZ-0064). Each
 # gets a delay cell ahead of its own pin, where setup at SS leaves room.
+# Each find_timing_paths frees the path ends of the call before, so the
+# endpoints' names and slacks are read out before the setup of any of them
+# is looked up: the first clean build crashed here (signal 11) on the ends
+# of a freed search. Path slacks come in seconds, and are taken to ps.
 proc mend_hold {round} {
   set mended 0
   for {set pass 0} {$pass < 4} {incr pass} {
-    set inserted 0
-    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5]
-    foreach end $ends {
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5] {
       set pin [$end pin]
       if {[$pin is_top_level_port]} continue
-      set name [get_full_name $pin]
+      lappend ends [list [get_full_name $pin] [expr {[$end slack] * 1e12}]]
+    }
+    set inserted 0
+    foreach end $ends {
+      lassign $end name hold
+      set pin [get_pins $name]
       set setup 1e30
       foreach path [find_timing_paths -path_delay max -to $pin -corner ss] {
-        set setup [$path slack]
+        set setup [expr {[$path slack] * 1e12}]
       }
       if {$setup < $::env(ECO_HOLD_SETUP_ROOM)} {
-        utl::warn FLW 407 "$name has [format %.1f [$end slack]] ps of hold with [format %.1f $setup] ps of setup, left"
+        utl::warn FLW 407 "$name has [format %.1f $hold] ps of hold with [format %.1f $setup] ps of setup, left"
         continue
       }
       insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
         -buffer_name eco${round}_hold$mended -net_name eco${round}_hold_net$mended
+      utl::info FLW 416 "$name: [format %.1f $hold] ps of hold, [format %.1f $setup] ps of setup, delay cell eco${round}_hold$mended"
       incr mended
       incr inserted
     }

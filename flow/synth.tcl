@@ -83,7 +83,14 @@ check
 
 # Flops take the name of the register bit they hold, so equivalence and the
 # stage slack table can find them.
+# splitnets keeps the wires it makes in a map ordered by their addresses,
+# which vary from run to run, and the passes after it follow that order:
+# three syntheses of one input gave three netlists (58,571 cells each, equal
+# cell counts by type, different logic after ABC). 'sort' puts the design's
+# objects in name order after it, after flop mapping and after ABC, and two
+# runs then wrote equal netlists byte for byte.
 splitnets
+sort
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 opt_clean -purge
 
@@ -92,6 +99,7 @@ opt_clean -purge
 # ----------------------------------------------------------------------------
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt
+sort
 
 # ----------------------------------------------------------------------------
 # Logic
@@ -106,6 +114,7 @@ close $file
 
 abc -script $::env(ABC_SCRIPT) {*}$liberty {*}$dont_use -constr $constraints -D $::env(SYNTH_PERIOD)
 opt_clean -purge
+sort
 
 # ----------------------------------------------------------------------------
 # Flat netlist
