@@ -37,11 +37,15 @@ driver and a 5 fF load at every port.
    North   ``desc_valid``, ``desc_data[103:0]``,       ``clk``         470 ps in and out       M5, M7
            ``desc_ready``
    South   ``ring_in_*``, ``ring_out_*``               ``ring_clk``    4 ns in and out         M5, M7
-   South   ``scan_in[14:0]``, ``scan_out[14:0]``       ``clk``         377 ps (shift mode)     M5, M7
-   South   ``scan_in[15]``, ``scan_out[15]``           ``ring_clk``    4 ns (shift mode)       M5, M7
+   South   ``scan_in[14:0]``, ``scan_out[14:0]``       ``clk``         377 ps (func mode)      M5, M7
+   South   ``scan_in[15]``, ``scan_out[15]``           ``ring_clk``    4 ns (func mode)        M5, M7
    South   ``clk``, ``ring_clk``, ``rst_n``,           \-              \-                      M5, M7
            ``ring_rst_n``, ``scan_en``
    ======  ==========================================  ==============  ======================  ========
+
+The budgets above are those of the func mode. The shift mode runs both
+clocks at 10 ns and gives every port 4 ns in and out, the scan ports
+included.
 
 The port registers of every edge arrive within 5% of the period (47.2 ps) of
 their mean at SS, TT and FF, so the budgets hold for each bit.

@@ -42,7 +42,9 @@ write_def $def
 set sections {}
 foreach section {DIEAREA ROW TRACKS PINS COMPONENTS SPECIALNETS NETS} {
   if {$section in {DIEAREA ROW TRACKS}} {
-    set hash [lindex [exec grep -E "^$section " $def | sort | sha1sum] 0]
+    # A section that a stage has not made yet (rows before the floorplan)
+    # hashes as empty, da39a3ee5e6b.
+    set hash [lindex [exec sh -c "grep -E '^$section ' $def | sort | sha1sum"] 0]
   } else {
     set hash [lindex [exec awk -v s=$section {$1 == s && $NF == ";" {on = 1; next} $1 == "END" && $2 == s {on = 0} on} $def | sort | sha1sum] 0]
   }

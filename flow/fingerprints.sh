@@ -25,6 +25,7 @@ printf 'FINGERPRINT %-16s std_cells=%d netlist=%s netlist_sorted=%s\n' synth \
 
 index=1
 pids=()
+failed=0
 for stage in $stages; do
   case $stage in
     place/global) odb=$build/place/$design.global.odb; log=$build/place/global.log ;;
@@ -34,6 +35,11 @@ for stage in $stages; do
   [ -f "$odb" ] || { echo "no database $odb"; exit 1; }
   name=${stage/\//_}
   slack=$(grep -E '^worst slack (max|min) ' "$log" 2>/dev/null | tail -n 2 | awk '{printf "%s=%s ", $3, $4}' || true)
+  if [ "$stage" = eco ]; then
+    # the ECO's last extracted round: setup at SS, hold at SS, TT and FF
+    slack=$(grep -oE 'round [0-9]+: setup [-0-9.]+ ps, hold [-0-9.]+ [-0-9.]+ [-0-9.]+' "$log" 2>/dev/null | tail -n 1 \
+      | awk '{printf "round=%s max=%s min=%s/%s/%s", $2, $4, $7, $8, $9}' | tr -d : || true)
+  fi
   (
     FINGERPRINT_ODB=$odb FINGERPRINT_NAME=$name FINGERPRINT_TMP=$tmp/$name \
       openroad -exit -no_splash -threads 1 "$(dirname "$0")/fingerprint.tcl" > "$tmp/$name.log" 2>&1
@@ -44,11 +50,13 @@ for stage in $stages; do
   index=$((index + 1))
   # four at a time
   if [ ${#pids[@]} -ge 4 ]; then
-    for pid in "${pids[@]}"; do wait "$pid" || { echo "a fingerprint failed"; exit 1; }; done
+    for pid in "${pids[@]}"; do wait "$pid" || failed=1; done
     pids=()
+    [ "$failed" -eq 0 ] || { echo "a fingerprint failed"; exit 1; }
   fi
 done
-for pid in "${pids[@]}"; do wait "$pid" || { echo "a fingerprint failed"; exit 1; }; done
+for pid in "${pids[@]}"; do wait "$pid" || failed=1; done
+[ "$failed" -eq 0 ] || { echo "a fingerprint failed"; exit 1; }
 
 count=$(ls "$tmp"/*.fp | wc -l)
 [ "$count" -eq $(( $(echo $stages | wc -w) + 1 )) ] || { echo "only $count fingerprints"; exit 1; }
