@@ -241,8 +241,8 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        state word no longer drives the compares. The gated groups are balanced
        by the tree of FP-3, and the rest is left to the ECO stage.
      - Sign-off slack and the stage table: the write-back path (s13) has +2.7
-       ps in R8, +17.8 ps in R9 and +55.7 ps in R10, and setup is met at
-       every corner in R9 and R10
+       ps in R8, +17.8 ps in R9, +55.7 ps in R10 and +58.6 ps in R11, and
+       setup is met at every corner in R9, R10 and R11
      - Passes
    * - FP-2
      - Extraction lost 81 ps against the global-route estimate (R7), so repair
@@ -291,8 +291,9 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        1,048 cells. The kit's slower SRAM-Vt delay cells are outside the
        libraries that sign-off times.
      - Own review-count check: 1,318 (R7), 1,328 (R8), 1,315 with the chain
-       along the data path (R8c, tree stage), 1,324 (R9), 1,331 (R10); hold
-       itself is met at SS, TT and FF in R10 (+6.7 ps at FF)
+       along the data path (R8c, tree stage), 1,324 (R9), 1,331 (R10), 1,321
+       (R11); hold itself is met at SS, TT and FF in R10 and R11 (+9.3 ps at
+       FF in R11)
      - Open, missed by three attempts
    * - FP-6
      - 57 pins over Liberty's 320 ps at SS, worst 373 ps at a scan input: chain
@@ -305,7 +306,7 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        tree is a constant, which repair skipped (R10a).
      - Sign-off electrical check: 54 pins over at SS in R8, 44 in R9 (worst
        398 ps in the scan-enable buffer tree), 12 in R10a, 0 at every corner
-       in R10 (worst 302 ps)
+       in R10 (worst 302 ps) and R11 (worst 288 ps)
      - Passes
    * - FP-7
      - Static IR drop 12.7% on VDD and 5.6% on VSS against 3% per rail; 56.6 of
@@ -359,8 +360,11 @@ numbered FP-1 to FP-12, and each names the run that covers it.
      - Own stage-balance check and stage table: 113.3 ps in R8 (s13 +2.7 to
        s11 +116.0), 124.6 ps in R9 (s13 +17.8 to s12 +142.4), 107.3 ps in
        R10a (setup repaired to 55 ps in the ECO round), 92.2 ps in R10 (s13
-       +55.7 to s11 +147.9, setup repaired to 70 ps)
-     - Passes
+       +55.7 to s11 +147.9, setup repaired to 70 ps), 230.3 ps in R11 (s4
+       +58.5 to s11 +288.8; stages 10 to 12 came out 83 to 141 ps above
+       R10's on the netlist that synthesis now gives at every run, and the
+       round's setup repair raises only the low stages)
+     - Open in R11 (passed in R10, whose layout could not be built again)
    * - FP-12
      - Most cells of the layout picture were unnamed logic, test inputs lay
        outside tests/cases, and the clock-gate model existed four times.

@@ -14,8 +14,9 @@ delivered as one flat ASAP7 hard macro of 191.16 x 127.44 um (24,361 um2,
 3:2, long side east-west). It runs ``clk`` at 943 ps (SS, 0.63 V, 100 C) and
 the configuration ring on ``ring_clk`` at 100 MHz. The 544-bit through bus
 passes from the west edge to the east edge in exactly two ``clk`` cycles.
-Signals use M1 to M7, and M8 and M9 carry power only. Figures marked R10
-come from run R10 of the run records, the layout that passes sign-off. The SRAM and
+Signals use M1 to M7, and M8 and M9 carry power only. Figures marked R11
+come from run R11 of the run records, the first layout built from an empty
+build folder by the flow as committed, which passes sign-off. The SRAM and
 register-file macros have a typical view only, so every figure that rests on
 their timing is an estimate, with the 10% derate that the constraints put on
 them.
@@ -53,7 +54,7 @@ their mean at SS, TT and FF, so the budgets hold for each bit.
 3. Clocks
 =========
 
-The clocks are listed below with their insertion delay in run R10, from
+The clocks are listed below with their insertion delay in run R11, from
 the clock port to the register clock pins, and the mean arrival at
 the port registers, against which the port budgets are set. The Liberty
 views carry these delays.
@@ -62,15 +63,15 @@ views carry these delays.
 
    ============  =======  ======  ============  ==================  ==================  ==================
    Clock         Period   Mode    Uncertainty   Insertion at SS     Insertion at FF     Port registers,
-                                  setup/hold    (R10)               (R10)               mean at SS/TT/FF
+                                  setup/hold    (R11)               (R11)               mean at SS/TT/FF
    ============  =======  ======  ============  ==================  ==================  ==================
-   ``clk``       943 ps   func    28 / 8 ps     232 to 507 ps       135 to 310 ps       376 / 279 / 223 ps
+   ``clk``       943 ps   func    28 / 8 ps     244 to 497 ps       139 to 305 ps       366 / 271 / 217 ps
    ``clk``       10 ns    shift   28 / 8 ps     as func             as func             as func
-   ``ring_clk``  10 ns    both    300 / 300 ps  158 to 191 ps       95 to 118 ps        156 / 117 / 94 ps
+   ``ring_clk``  10 ns    both    300 / 300 ps  147 to 182 ps       87 to 113 ps        148 / 110 / 89 ps
    ============  =======  ======  ============  ==================  ==================  ==================
 
-The port registers arrive within 27.7 ps of their mean at SS, 19.1 ps at TT
-and 14.1 ps at FF (R10), inside the 47.2 ps that the budgets assume.
+The port registers arrive within 23.8 ps of their mean at SS, 16.8 ps at TT
+and 13.1 ps at FF (R11), inside the 47.2 ps that the budgets assume.
 
 The clocks are asynchronous. Crossings between them are bounded to one
 ``clk`` period with the clock latency ignored, and carry no hold check.
@@ -126,9 +127,9 @@ section 4, gives the packet formats.
 1.6 um wide, nine of each rail in every 50 um. The IR analysis assumed bumps
 of each rail on a 50 um grid, the rails offset by 25 um in both directions,
 each bump a 16 um pad fed along the M9 strap under it (Wicker-TGE
-Specification, section 10.6). At the workload's power (65.9 mW at TT in R10,
+Specification, section 10.6). At the workload's power (66.1 mW at TT in R11,
 the macros' share an estimate) the block's own static drop is 2.52% on
-``VDD`` and 1.66% on ``VSS`` (R10),
+``VDD`` and 1.77% on ``VSS`` (R11),
 within the 3% per rail that the block was given. The top's drop adds to it.
 
 7. Scan
@@ -138,8 +139,8 @@ Full scan runs in 16 chains at 100 MHz with ``scan_en`` high, which also
 opens every clock gate. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``ring_clk``, each from ``scan_in[n]`` to ``scan_out[n]``. The scan flops
 have only an inverted output, and each chain inverts at every flop. The
-length of each chain is in the run record of R8; R9 stitched the same
-chains, which R10 kept. The eight flops of the four reset synchronizers are not on a chain.
+length of each chain is in the run record of R11 (655 or 656 flops on
+each ``clk`` chain, 112 on chain 15). The eight flops of the four reset synchronizers are not on a chain.
 
 8. Views and margins
 ====================
@@ -170,8 +171,11 @@ The top should keep these margins:
 * The macros' timing is typical-only and derated by 10%, and a signed-off
   view of them may move every macro path.
 * The ring's 300 ps uncertainty applies on both sides of each hop.
-* Inside the block, hold is met by +6.7 ps at FF at the least (R10,
-  ``u_event.sequence_s8`` into ``next_sequence_s9``), setup by +18.2 ps at
-  SS, and the worst data slew is 302 ps against 320. The views of release
-  1.0 (R9) were not signed off: 33 paths missed hold by up to 14.5 ps at FF
-  and 44 pins exceeded 320 ps of slew; views for a chip come from R10.
+* Inside the block, hold is met by +9.3 ps at FF at the least (R11, the
+  heap's ``g_level[4]`` path register into a register file address of
+  level 6), setup by +16.5 ps at SS (ring word into the crossing), and the
+  worst data slew is 288 ps against 320. The views of release 1.0 (R9)
+  were not signed off: 33 paths missed hold by up to 14.5 ps at FF and 44
+  pins exceeded 320 ps of slew. Release 1.1 (R10) passed sign-off but its
+  layout could not be built again from its checkout. Views for a chip come
+  from R11, which ``make`` rebuilds from the repository.

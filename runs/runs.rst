@@ -168,6 +168,36 @@ at FF. The DRC count is the sum of the kit deck's findings on the GDS.
      - 0
      - 9,304
      - r10_closure.rst
+   * - T1, T2
+     - 9dd9ec1
+     - Two clean builds side by side from empty folders, stopped in placement: their netlists differ from each other and from R9's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r11_release.rst
+   * - R11
+     - 3c464de
+     - Every stage from an empty folder, ECO round, GDS and sign-off (make signoff at b43259a), SIGNOFF PASS; stage spread and ring hold cells open
+     - +16.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 9,356
+     - r11_release.rst
+   * - R11b
+     - 3c464de
+     - Second build from an empty folder beside R11: equal stage fingerprints through global routing (WNS at global route)
+     - +11.2
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - r11_release.rst
 
 The placement picture in ``layout_placed.png`` is made from the R5 database
 by ``make picture`` (flow/picture.py), with cells coloured by unit: heap red,
@@ -176,5 +206,5 @@ crossing brown, control pink, unnamed logic grey and macros dark grey.
 
 The pictures ``layout_final.png`` (every cell coloured by unit, or by the
 kind of cell that the layout flow adds, with a legend) and
-``layout_routed.png`` (the GDS with its metal layers) are made from the R10
+``layout_routed.png`` (the GDS with its metal layers) are made from the R11
 layout by ``make picture``.
