@@ -26,7 +26,7 @@ YOSYS    = $(NO_ASLR) yosys -q -c
 # A clean clone has no build link, so the folder is then made in place.
 BUILD_MADE := $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
 
-.PHONY: all synth scan floorplan macros pins taps pdn global place reports stitch cts grt drt eco final views gds
+.PHONY: all synth scan floorplan macros pins taps pdn global place reports stitch cts grt drt eco recover final views gds
 all: gds views
 
 # ----------------------------------------------------------------------------
@@ -114,6 +114,7 @@ cts_settings       = $(openroad_settings) SCAN_ENABLE_PORT SCAN_CORE_CHAINS MIN_
 grt_settings       = $(cts_settings)
 drt_settings       = $(openroad_settings) MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_THREADS
 eco_settings       = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT ROUTE_ITERATIONS HOLD_CELLS HOLD_BUFFER_PERCENT RCX_RULES ECO_ROUNDS ECO_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN ECO_HOLD_CELL ECO_HOLD_SETUP_ROOM ECO_FIXED_CELLS ECO_CLOCK_BUFFERS
+recover_settings   = $(openroad_settings) RCX_RULES RECOVER_SPREAD RECOVER_STEPS
 finish_settings    = $(openroad_settings) FILL_CELLS RCX_RULES
 reports_settings   = $(openroad_settings) MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT UNIT_PREFIXES
 
@@ -131,6 +132,7 @@ CTS_OUT       = $(BUILD)/cts/$(DESIGN).odb
 GRT_OUT       = $(BUILD)/grt/$(DESIGN).odb
 DRT_OUT       = $(BUILD)/drt/$(DESIGN).odb
 ECO_OUT       = $(BUILD)/eco/$(DESIGN).odb
+RECOVER_OUT   = $(BUILD)/recover/$(DESIGN).odb
 FINAL_OUT     = $(BUILD)/final/$(DESIGN).odb
 GDS_OUT       = $(BUILD)/final/$(DESIGN).gds
 VIEWS_OUT     = $(foreach corner,ss tt ff,$(BUILD)/final/$(DESIGN)_$(corner).lib) \
@@ -190,8 +192,14 @@ eco: $(ECO_OUT)
 $(ECO_OUT): $(call hashes,$(DRT_OUT) $(BUILD)/grt/$(DESIGN).guide flow/eco.tcl flow/detail_route.tcl constraints/$(DESIGN).shift.sdc) $(COMMON) $(BUILD)/settings/eco.env | $(LIBS) $(TT_LIBS)
 	$(call run,eco,eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
+# Slower flavours on the event pipeline's fastest stages. The stage
+# definitions come from the stage-balance check.
+recover: $(RECOVER_OUT)
+$(RECOVER_OUT): $(call hashes,$(ECO_OUT) flow/recover.tcl checks/event_stages.tcl) $(COMMON) $(BUILD)/settings/recover.env | $(LIBS)
+	$(call run,recover,recover,$(OPENROAD) $(FLOW_DIR)/recover.tcl)
+
 final: $(FINAL_OUT)
-$(FINAL_OUT): $(call hashes,$(ECO_OUT) flow/finish.tcl) $(COMMON) $(BUILD)/settings/finish.env | $(LIBS)
+$(FINAL_OUT): $(call hashes,$(RECOVER_OUT) flow/finish.tcl) $(COMMON) $(BUILD)/settings/finish.env | $(LIBS)
 	$(call run,finish,final,$(OPENROAD) $(FLOW_DIR)/finish.tcl)
 
 # Each corner's view in a session of its own

@@ -15,7 +15,7 @@ design=${DESIGN:-wicker_tge}
 tmp=$(mktemp -d)
 trap 'rm -rf "$tmp"' EXIT
 
-stages="scan floorplan macros pins taps pdn place/global place stitch cts grt drt eco final"
+stages="scan floorplan macros pins taps pdn place/global place stitch cts grt drt eco recover final"
 
 netlist=$build/synth/$design.v
 [ -f "$netlist" ] || { echo "no netlist $netlist"; exit 1; }

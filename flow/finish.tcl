@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-load_checkpoint eco
+load_checkpoint recover
 set ::clock_tree_built 1
 read_constraints
 

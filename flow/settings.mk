@@ -176,6 +176,19 @@ export ECO_FIXED_CELLS      = */SDF* */DFF* */ASYNC_DFF* */ICG*
 export ECO_CLOCK_BUFFERS    = BUF*
 
 # ----------------------------------------------------------------------------
+# Event-stage recovery after the ECO
+# ----------------------------------------------------------------------------
+# Stages whose worst setup slack lies more than RECOVER_SPREAD over the
+# slowest logic stage take slower flavours in the cells of their fan-in,
+# in passes whose thresholds lie RECOVER_STEPS ps over that limit. The
+# spread may be 95 ps; 10 ps are kept for the difference between the
+# stage's extraction and sign-off's. The stage definitions are the
+# stage-balance check's.
+export RECOVER_SPREAD      = 85
+export RECOVER_STEPS       = 110 80 50 30 15 5
+export RECOVER_STAGES      = $(CURDIR)/checks/event_stages.tcl
+
+# ----------------------------------------------------------------------------
 # Extraction and views
 # ----------------------------------------------------------------------------
 export RCX_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules
