@@ -87,10 +87,11 @@ stage database from scan replacement through global routing was equal
 byte for byte between them; their fingerprints (flow/fingerprints.sh:
 cells, nets, area, wire length and vias, and the sha1 of each DEF section
 with its lines sorted) are equal line for line. Detailed routing of R11b
-had to wait until R11's ECO stage had routed, so that no two routers ran
-at once; its first three passes left the same violation counts as R11's
-(22,276, 3,234, 2,479). Its later stages had not ended when this record
-was written, so the comparison through the final database is not made.
+waited until R11's ECO stage had routed, so that no two routers ran at
+once; its first three passes left the same violation counts as R11's
+(22,276, 3,234, 2,479), and in its fourth pass the kernel's out-of-memory
+killer stopped it (26.6 GB) while R11's sign-off ran beside it. The two
+builds are therefore compared through global routing only.
 
 R11's fingerprints, from build/fingerprints.txt (hashes shortened to 12
 characters, slacks from each stage's log)::
@@ -233,8 +234,8 @@ Not run
 =======
 
 * The comparison of the two builds after global routing: R11b's detailed
-  routing, ECO stage and final database had not ended when this record
-  was written.
+  routing was stopped for memory in its fourth pass, and was not run
+  again.
 * No attempt on the stage spread: it needs a change at the tree or in the
   ECO round and then a build from an empty folder, about four hours.
 * The flow was not run with address-space randomization on after the

@@ -190,7 +190,7 @@ at FF. The DRC count is the sum of the kit deck's findings on the GDS.
      - r11_release.rst
    * - R11b
      - 3c464de
-     - Second build from an empty folder beside R11: equal stage fingerprints through global routing (WNS at global route)
+     - Second build from an empty folder beside R11: equal stage fingerprints through global routing (WNS at global route); detailed routing stopped for memory
      - +11.2
      - 
      - 

@@ -84,8 +84,9 @@ Open:
 * The ring hold-cell budget of the plan (1,321 cells on ring_clk paths
   against the own check's 1,100), missed by three attempts and listed in
   signoff/pending with its cause.
-* The second build (R11b) is compared through global routing only; its
-  detailed routing and ECO stage had not ended when this was written.
+* The second build (R11b) is compared through global routing only: its
+  detailed routing was stopped for memory (the kernel's out-of-memory
+  killer, beside R11's sign-off) and was not run again.
 
 Closed since R9: hold and data slew, by the ECO round on the routed
 layout, which repairs on the extracted layout at SS, TT and FF and routes
