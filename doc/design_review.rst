@@ -363,8 +363,11 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        +55.7 to s11 +147.9, setup repaired to 70 ps), 230.3 ps in R11 (s4
        +58.5 to s11 +288.8; stages 10 to 12 came out 83 to 141 ps above
        R10's on the netlist that synthesis now gives at every run, and the
-       round's setup repair raises only the low stages)
-     - Open in R11 (passed in R10, whose layout could not be built again)
+       round's setup repair raises only the low stages), 84.0 ps in R12
+       (R11's build with the recovery stage after the ECO, which moves the
+       fast stages' cells to slower flavours: s4 +58.5 to s11 +142.5)
+     - Open in R11, the candidate for release 1.2; passes in R12, which is
+       not yet built from an empty folder
    * - FP-12
      - Most cells of the layout picture were unnamed logic, test inputs lay
        outside tests/cases, and the clock-gate model existed four times.

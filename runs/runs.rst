@@ -198,6 +198,16 @@ at FF. The DRC count is the sum of the kit deck's findings on the GDS.
      - 
      - 
      - r11_release.rst
+   * - R12
+     - de719c4
+     - R11's build to the ECO, then the recovery stage, GDS and sign-off, SIGNOFF PASS; stage spread 84.0 ps
+     - +16.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 9,356
+     - r12_recovery.rst
 
 The placement picture in ``layout_placed.png`` is made from the R5 database
 by ``make picture`` (flow/picture.py), with cells coloured by unit: heap red,

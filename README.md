@@ -33,7 +33,7 @@ table in [runs/runs.rst](runs/runs.rst).
 | Cells | about 50,000 placed | 66,292 placed cells by sign-off (65,958 without ties, 4,733 of them hold cells), 7 macros; 51,081 logic cells | R11 |
 | SLVT share | at most 32% | 15.2% (10,044 of 65,958 cells) | R11 |
 | Register fanout | at most 24 loads | 16 at most, 0 registers over | R11 |
-| Event-pipeline stage balance | within 95 ps | **230.3 ps (s4 +58.5 ps to s11 +288.8 ps), missed** | R11 |
+| Event-pipeline stage balance | within 95 ps | **230.3 ps (s4 +58.5 ps to s11 +288.8 ps), missed**; 84.0 ps with the recovery stage on R11's build (R12) | R11, R12 |
 | Outline | 3:2, long side east-west, 54% | core 184.68 x 123.12 um, die 191.16 x 127.44 um (24,361 um2), both 3:2 | R11 |
 | Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | R11 |
 | Static IR drop | 3% per rail | VDD 2.52% (17.6 mV), VSS 1.77% (12.4 mV), at 66.1 mW | R11 |
@@ -80,7 +80,13 @@ Open:
   now gives at every run, stages 10 to 12 come out 83 to 141 ps above
   R10's (s11's worst path has 8 cells where R10's had 14, and 54 ps less
   clock skew against it), and the ECO round's setup repair raises only the
-  low stages. No attempt has run on this netlist yet (signoff/pending).
+  low stages. The flow now has a recovery stage after the ECO (commit
+  de719c4) that moves the cells only the fast stages use to slower
+  threshold flavours: on a copy of R11's build it gave 84.0 ps (s4 +58.5
+  to s11 +142.5 ps) with 253 swaps, SIGNOFF PASS and every sign-off figure
+  unchanged (run R12, runs/r12_recovery.rst). The row stays open until a
+  build from an empty folder carries the stage, which is also what release
+  1.2 waits for.
 * The ring hold-cell budget of the plan (1,321 cells on ring_clk paths
   against the own check's 1,100), missed by three attempts and listed in
   signoff/pending with its cause.
@@ -99,9 +105,11 @@ at global route.
 ## Releases
 
 Run R11 is the layout to hand over: the first that `make` rebuilds from
-the repository, signed off with SIGNOFF PASS, and the candidate for
-release 1.2 (tag v1.2-rc1). Release 1.2 itself waits for the stage spread
-above. Its views come from `make views` in R11's build (GDS, LEF, Liberty
+the repository (at tag v1.2-rc1, or any commit from 3c464de to deab050),
+signed off with SIGNOFF PASS, and the candidate for release 1.2. From
+commit de719c4 on, `make` adds the recovery stage and makes R12's layout
+instead. Release 1.2 itself waits for a build from an empty folder with
+that stage. Its views come from `make views` in R11's build (GDS, LEF, Liberty
 at SS, TT and FF, netlist, SPEF and the SDC of each mode), with the
 Integration Notes and the stage slack table in doc/. The
 sign-off command with `--release`, run in R11's clone at commit 24c89fc
