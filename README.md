@@ -62,8 +62,8 @@ was made on a build folder copied from R9's, and synthesis did not repeat
 from run to run: two clean builds of one commit and R9 wrote three
 different netlists, the two with equal cell counts by type, since Yosys's
 splitnets orders the wires it makes by their addresses and ABC then maps
-different logic. `make signoff` from an
-empty folder at release 1.1's commit therefore made another layout, whose
+different logic. `make signoff` from an empty folder at release 1.1's
+commit therefore made another layout, whose
 ECO stage stopped with a crash (signal 11) in its leftover-hold pass, which
 read path ends that the next timing search had freed. Synthesis now sorts
 its design after splitnets, flop mapping and ABC, every tool runs with
@@ -106,17 +106,19 @@ at global route.
 
 Run R11 is the layout to hand over: the first that `make` rebuilds from
 the repository (at tag v1.2-rc1, or any commit from 3c464de to deab050),
-signed off with SIGNOFF PASS, and the candidate for release 1.2. From
-commit de719c4 on, `make` adds the recovery stage and makes R12's layout
-instead. Release 1.2 itself waits for a build from an empty folder with
-that stage. Its views come from `make views` in R11's build (GDS, LEF, Liberty
-at SS, TT and FF, netlist, SPEF and the SDC of each mode), with the
-Integration Notes and the stage slack table in doc/. The
-sign-off command with `--release`, run in R11's clone at commit 24c89fc
-(which carries runs/signoff.csv from R11), gave SIGNOFF PASS (30 checks
-passed, the record check 16 of 16); at that commit `make all` in the clone
-found every stage up to date.
-Integration keeps the margins of the Integration Notes, section 8.
+signed off with SIGNOFF PASS, and the candidate for release 1.2. Its
+views come from `make views` in R11's build (GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF and the SDC of each mode), with the Integration
+Notes and the stage slack table in doc/. The sign-off command with
+`--release`, run in R11's clone at commit 24c89fc (which carries
+runs/signoff.csv from R11), gave SIGNOFF PASS (30 checks passed, the
+record check 16 of 16); at that commit `make all` in the clone found every
+stage up to date. Integration keeps the margins of the Integration Notes,
+section 8.
+
+From commit de719c4 on, `make` adds the recovery stage and makes R12's
+layout instead, whose stage spread passes. Release 1.2 itself waits for a
+build from an empty folder with that stage.
 
 Release 1.1 (tag v1.1) was the layout of run R10. It passed sign-off
 (SIGNOFF PASS, also with `--release`), but its database cannot be made
