@@ -8,7 +8,7 @@ wicker_tge,exceptions,17
 wicker_tge,hold_slack_ns,0.009273
 wicker_tge,max_delays_ns,10.943
 wicker_tge,period_ns,0.943
-wicker_tge,power_mw,66.1285
+wicker_tge,power_mw,66.1258
 wicker_tge,setup_slack_ns,0.016538
 wicker_tge,synth_cells,58986
 wicker_tge,timed_endpoints,42160
