@@ -225,15 +225,26 @@ bumps: $(PDN_OUT)
 	PDN_ODB=$(PDN_OUT) BUMPS_TOML=signoff/$(DESIGN).bumps.toml $(OPENROAD) $(FLOW_DIR)/bumps.tcl
 
 # ----------------------------------------------------------------------------
+# Change A
+# ----------------------------------------------------------------------------
+# A functional ECO on the release's routed database, from a patched copy of
+# the sources. The release's own stages above stay as they are.
+include eco/change_a.mk
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The sign-off command on the final layout, then the project's own checks.
-# A sign-off verdict of FAIL or a failed own check fails the target.
+# The sign-off command on the release layout, then the project's own
+# checks. A sign-off verdict of FAIL or a failed own check fails the target.
+# signoff-change-a does the same for Change A's layout.
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff
+.PHONY: signoff signoff-change-a
 signoff: $(GDS_OUT) $(VIEWS_OUT)
 	flow/fingerprints.sh $(BUILD) $(BUILD)/fingerprints.txt
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) checks/signoff.sh
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) checks/signoff.sh release
+
+signoff-change-a: $(CHANGE_A_GDS) $(CHANGE_A_VIEWS)
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) checks/signoff.sh change_a
 
 # Every stage's fingerprint, to compare two builds stage by stage
 .PHONY: fingerprints
