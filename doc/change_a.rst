@@ -125,8 +125,9 @@ not have. The table gives each bound and how it is made up.
                            each of the 45 new or changed endpoints (27 D and
                            18 SI pins)
    cells_removed    40     For each of the 9 changed bits its two select gates
-                           and one inverter of the stage-11 stream, and at most
-                           one hold cell on its D net
+                           and the inverter of its bit of the event unit's
+                           access read data, and at most one hold cell on its
+                           D net
    nets_rerouted    350    The outputs of the added cells, and the release
                            nets that gain or lose a pin: cone inputs, 10 clock
                            leaves and 36 scan links

@@ -241,8 +241,8 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        state word no longer drives the compares. The gated groups are balanced
        by the tree of FP-3, and the rest is left to the ECO stage.
      - Sign-off slack and the stage table: the write-back path (s13) has +2.7
-       ps in R8, +17.8 ps in R9, +55.7 ps in R10 and +58.6 ps in R11, and
-       setup is met at every corner in R9, R10 and R11
+       ps in R8, +17.8 ps in R9, +55.7 ps in R10 and +58.6 ps in R11 and
+       R13, and setup is met at every corner in R9, R10, R11 and R13
      - Passes
    * - FP-2
      - Extraction lost 81 ps against the global-route estimate (R7), so repair
@@ -292,8 +292,8 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        libraries that sign-off times.
      - Own review-count check: 1,318 (R7), 1,328 (R8), 1,315 with the chain
        along the data path (R8c, tree stage), 1,324 (R9), 1,331 (R10), 1,321
-       (R11); hold itself is met at SS, TT and FF in R10 and R11 (+9.3 ps at
-       FF in R11)
+       (R11 and R13); hold itself is met at SS, TT and FF in R10, R11 and R13
+       (+9.3 ps at FF in R13)
      - Open, missed by three attempts
    * - FP-6
      - 57 pins over Liberty's 320 ps at SS, worst 373 ps at a scan input: chain
@@ -306,7 +306,7 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        tree is a constant, which repair skipped (R10a).
      - Sign-off electrical check: 54 pins over at SS in R8, 44 in R9 (worst
        398 ps in the scan-enable buffer tree), 12 in R10a, 0 at every corner
-       in R10 (worst 302 ps) and R11 (worst 288 ps)
+       in R10 (worst 302 ps), R11 and R13 (worst 288 ps)
      - Passes
    * - FP-7
      - Static IR drop 12.7% on VDD and 5.6% on VSS against 3% per rail; 56.6 of
@@ -365,9 +365,9 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        R10's on the netlist that synthesis now gives at every run, and the
        round's setup repair raises only the low stages), 84.0 ps in R12
        (R11's build with the recovery stage after the ECO, which moves the
-       fast stages' cells to slower flavours: s4 +58.5 to s11 +142.5)
-     - Open in R11, the candidate for release 1.2; passes in R12, which is
-       not yet built from an empty folder
+       fast stages' cells to slower flavours: s4 +58.5 to s11 +142.5),
+       84.0 ps in R13 (release 1.2, from an empty folder with the stage)
+     - Passes (R13)
    * - FP-12
      - Most cells of the layout picture were unnamed logic, test inputs lay
        outside tests/cases, and the clock-gate model existed four times.
@@ -379,3 +379,88 @@ numbered FP-1 to FP-12, and each names the run that covers it.
      - runs/layout_final.png of R8, unit benches and the top bench with the one
        model
      - Passes
+
+Findings on Change A
+====================
+
+Change A adds the gap saturation flag and stream to the status word as a
+functional ECO on release 1.2 (Wicker-TGE Specification, section 13). Its
+plan was reviewed by the same method, and the findings below are numbered
+CA-1 to CA-5. Each serious finding also has a planted fault in the ECO's
+sign-off configuration, or the reason why none is planted.
+
+.. list-table:: Findings on Change A
+   :header-rows: 1
+   :widths: 7 38 9 30 12 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - CA-1
+     - The release's ECO round repairs every endpoint under 70 ps of setup
+       and 15 ps of hold and routes every net again. On the Change A
+       database it would resize and buffer cells that the patch never
+       touched (R10's round resized 826 cells and added 190 buffers and
+       1,391 hold cells), which breaks the frozen placement, the target
+       for nets routed again and the 95 ps stage balance.
+     - Serious
+     - Change A has its own timing step. Release cells and wires are not
+       changed, only new cells are sized or buffered, and only new nets and
+       nets whose pins changed are routed. Untouched nets on which the
+       router stops with DRT-1231 lose their wires too and are counted.
+     - The ECO's [frozen] check (placement, clock tree), its goals on cells
+       added, moved and resized and on nets routed again, and the stage
+       balance on the ECO layout
+     - Open: the ECO's timing and routing steps exist, its first layout run and sign-off have not finished
+   * - CA-2
+     - The last pop before a stop saturates (stream 5). Stage 11 keeps it
+       after it has left while advance stays high, so a count qualified by
+       advance alone sets the flag in every cycle, overrides a clear and
+       reports stream 5 until another event passes. Qualified by the stage
+       gate's enable instead, the event is counted only when the next one
+       enters, and a stopped engine reads the flag clear.
+     - Serious
+     - An event is counted once, as it leaves stage 11 on advance with a
+       popped event present there. The pulse and the stream index are
+       registered on the ungated clock before they go to the crossing unit.
+     - Bench runs ``start_stop_access`` (saturating last pop, stop, status
+       reads, clear after the stop), ``stalls`` (clear during a stall that
+       holds saturated events), ``min_gap_saturated`` (clears among counts)
+       and ``reset_in_traffic`` (``rst_n`` alone and ``ring_rst_n`` alone);
+       the ring unit bench (a count in the cycle of the clear); planted fault
+       ``ca2_held_stage``, caught by ``start_stop_access``
+     - Passes on the patched RTL; the sign-off faults check has not run on Change A yet
+   * - CA-3
+     - The new flops lie beside the read-back register, whose neighbours
+       include chain 15 (``ring_clk``). Joined there, chain 15 mixes two
+       clocks and scan shift stops. Joined to a ``clk`` chain, the chain
+       grows while the scan shift check still reads release 1.2's chain
+       report.
+     - Serious
+     - New flops join ``clk`` chains 0 to 14 only, between two consecutive
+       flops, and the ECO writes its own chain report, which the scan shift
+       check reads.
+     - Own scan shift simulation through every chain of the ECO netlist
+       with the ECO's chain report
+     - Open: passes on the ECO's placed netlist, not yet run on its routed one
+   * - CA-4
+     - A duration of 0x8000_0000 at rate 0x8000 rounds to exactly 2^30
+       ticks, which the gap scaler treats as saturated. A model that flags
+       only gaps above 2^30 disagrees with the RTL.
+     - Minor
+     - The Interface Specification, section 5.6, states 2^30 ticks or more.
+     - Bench run ``min_gap_saturated``: rounded gaps of 2^30 - 1, 2^30 and
+       2^30 + 1 ticks against the model
+     - Passes
+   * - CA-5
+     - The sign-off database has filler in every free site. New cells need
+       those sites, and the ECO's own fill places other fillers, so a
+       frozen placement against that database fails on fillers.
+     - Minor
+     - The ECO starts from the release database before fill, the recovery
+       stage's output, and fill cells are not part of the frozen start.
+     - The ECO's [frozen] check
+     - Open: the frozen check has not run yet

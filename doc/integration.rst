@@ -14,8 +14,8 @@ delivered as one flat ASAP7 hard macro of 191.16 x 127.44 um (24,361 um2,
 3:2, long side east-west). It runs ``clk`` at 943 ps (SS, 0.63 V, 100 C) and
 the configuration ring on ``ring_clk`` at 100 MHz. The 544-bit through bus
 passes from the west edge to the east edge in exactly two ``clk`` cycles.
-Signals use M1 to M7, and M8 and M9 carry power only. Figures marked R11
-come from run R11 of the run records, the first layout built from an empty
+Signals use M1 to M7, and M8 and M9 carry power only. Figures marked R13
+come from run R13 of the run records, release 1.2, built from an empty
 build folder by the flow as committed, which passes sign-off. The SRAM and
 register-file macros have a typical view only, so every figure that rests on
 their timing is an estimate, with the 10% derate that the constraints put on
@@ -54,24 +54,27 @@ their mean at SS, TT and FF, so the budgets hold for each bit.
 3. Clocks
 =========
 
-The clocks are listed below with their insertion delay in run R11, from
-the clock port to the register clock pins, and the mean arrival at
-the port registers, against which the port budgets are set. The Liberty
-views carry these delays.
+The clocks are listed below with their insertion delay, from the clock
+port to the register clock pins, and the mean arrival at the port
+registers, against which the port budgets are set. The insertion delays
+were measured on run R11, whose clock tree R13 keeps cell for cell, since
+its stages up to the ECO are equal to R11's and the recovery stage swaps
+only data-path cells. The port-register means are R13's. The Liberty views
+carry these delays.
 
 .. table:: Clocks
 
-   ============  =======  ======  ============  ==================  ==================  ==================
+   ============  =======  ======  ============  ==================  ==================  =======================
    Clock         Period   Mode    Uncertainty   Insertion at SS     Insertion at FF     Port registers,
-                                  setup/hold    (R11)               (R11)               mean at SS/TT/FF
-   ============  =======  ======  ============  ==================  ==================  ==================
+                                  setup/hold    (R11)               (R11)               mean at SS/TT/FF (R13)
+   ============  =======  ======  ============  ==================  ==================  =======================
    ``clk``       943 ps   func    28 / 8 ps     244 to 497 ps       139 to 305 ps       366 / 271 / 217 ps
    ``clk``       10 ns    shift   28 / 8 ps     as func             as func             as func
    ``ring_clk``  10 ns    both    300 / 300 ps  147 to 182 ps       87 to 113 ps        148 / 110 / 89 ps
-   ============  =======  ======  ============  ==================  ==================  ==================
+   ============  =======  ======  ============  ==================  ==================  =======================
 
 The port registers arrive within 23.8 ps of their mean at SS, 16.8 ps at TT
-and 13.1 ps at FF (R11), inside the 47.2 ps that the budgets assume.
+and 13.1 ps at FF (R13), inside the 47.2 ps that the budgets assume.
 
 The clocks are asynchronous. Crossings between them are bounded to one
 ``clk`` period with the clock latency ignored, and carry no hold check.
@@ -127,9 +130,9 @@ section 4, gives the packet formats.
 1.6 um wide, nine of each rail in every 50 um. The IR analysis assumed bumps
 of each rail on a 50 um grid, the rails offset by 25 um in both directions,
 each bump a 16 um pad fed along the M9 strap under it (Wicker-TGE
-Specification, section 10.6). At the workload's power (66.1 mW at TT in R11,
+Specification, section 10.6). At the workload's power (66.1 mW at TT in R13,
 the macros' share an estimate) the block's own static drop is 2.52% on
-``VDD`` and 1.77% on ``VSS`` (R11),
+``VDD`` and 1.77% on ``VSS`` (R13),
 within the 3% per rail that the block was given. The top's drop adds to it.
 
 7. Scan
@@ -139,7 +142,7 @@ Full scan runs in 16 chains at 100 MHz with ``scan_en`` high, which also
 opens every clock gate. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``ring_clk``, each from ``scan_in[n]`` to ``scan_out[n]``. The scan flops
 have only an inverted output, and each chain inverts at every flop. The
-length of each chain is in the run record of R11 (655 or 656 flops on
+length of each chain is in the run record of R11, whose chains R13 keeps (655 or 656 flops on
 each ``clk`` chain, 112 on chain 15). The eight flops of the four reset synchronizers are not on a chain.
 
 8. Views and margins
@@ -171,11 +174,11 @@ The top should keep these margins:
 * The macros' timing is typical-only and derated by 10%, and a signed-off
   view of them may move every macro path.
 * The ring's 300 ps uncertainty applies on both sides of each hop.
-* Inside the block, hold is met by +9.3 ps at FF at the least (R11, the
+* Inside the block, hold is met by +9.3 ps at FF at the least (R13, the
   heap's ``g_level[4]`` path register into a register file address of
   level 6), setup by +16.5 ps at SS (ring word into the crossing), and the
   worst data slew is 288 ps against 320. The views of release 1.0 (R9)
   were not signed off: 33 paths missed hold by up to 14.5 ps at FF and 44
   pins exceeded 320 ps of slew. Release 1.1 (R10) passed sign-off but its
   layout could not be built again from its checkout. Views for a chip come
-  from R11, which ``make`` rebuilds from the repository.
+  from release 1.2 (R13), which ``make`` rebuilds from the repository.

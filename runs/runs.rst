@@ -208,6 +208,26 @@ at FF. The DRC count is the sum of the kit deck's findings on the GDS.
      - 0
      - 9,356
      - r12_recovery.rst
+   * - R13
+     - ddf834c
+     - Release 1.2: every stage from an empty folder with the recovery stage, GDS and sign-off, SIGNOFF PASS; stage databases equal to R11's through the ECO stage and to R12's after it
+     - +16.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 9,356
+     - r13_release.rst
+   * - R14
+     - ddf834c
+     - Change A on release 1.2's database before fill: patched sources through bench, coverage and mutants, ECO stages to the timing step (169 cells added, 31 removed), frozen check probed; detailed routing stopped for memory; new paths +601.2 ps setup at SS, +14.8 ps hold at FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r14_change_a.rst
 
 The placement picture in ``layout_placed.png`` is made from the R5 database
 by ``make picture`` (flow/picture.py), with cells coloured by unit: heap red,
@@ -216,5 +236,5 @@ crossing brown, control pink, unnamed logic grey and macros dark grey.
 
 The pictures ``layout_final.png`` (every cell coloured by unit, or by the
 kind of cell that the layout flow adds, with a legend) and
-``layout_routed.png`` (the GDS with its metal layers) are made from the R11
+``layout_routed.png`` (the GDS with its metal layers) are made from the R13
 layout by ``make picture``.
