@@ -129,7 +129,9 @@ out-of-memory killer beside R13's sign-off run (the run was set to be the
 one stopped). Fill, views, GDS, the ECO's sign-off with its frozen and
 goal checks, the own checks on the ECO layout and release 1.3 follow it.
 `make signoff` still signs off the release alone; `make signoff-change-a`
-runs the ECO's part.
+runs the ECO's part. The ECO's routing step repeats the release ECO
+stage's handling of DRT-1231 (eco/route.tcl and flow/eco.tcl), a known
+duplication kept because the release's scripts stay as they are.
 
 ## Releases
 
