@@ -109,9 +109,11 @@ set_output_delay {*}$ring -min 0    [get_ports {scan_out[15]}]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# The read-back words and their valid bit cross to ring_clk. The words change
-# only while the bit is clear, and the bit needs two ring_clk edges in its
-# synchronizer, so one clk period leaves most of a ring_clk cycle spare.
+# The read-back words and their valid bit cross to ring_clk, and the bit
+# needs two ring_clk edges in its synchronizer. The words change only when a
+# read loads them, and no READBACK passes then: headers to one engine are at
+# least 8 ring_clk cycles apart and a command completes before the next
+# header. One clk period leaves most of a ring_clk cycle spare.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
@@ -124,7 +126,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# ring_rst_n also clears ring_out_valid at once, which has the ring port's
-# 4 ns output delay, so it is bounded by one ring_clk period instead.
+# ring_rst_n's assertion may tear the held word at the ring edge that loads
+# it and still flip the toggle. clk takes that word no earlier than its second
+# edge after that ring edge, so ring_rst_n must reach the clk side and clear
+# ring_active within one clk period, whatever the ring side's delay. The ring
+# side, and ring_out_valid with the ring port's 4 ns output delay, keep one
+# ring_clk period. Removal is not checked because the synchronizers release
+# on their own clocks.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 943   -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -92,15 +92,23 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The read-back words and their valid bit cross to ring_clk. The words
-# change only while the synchronized valid bit is clear.
+# change only when a read loads them, and no READBACK passes then: headers to
+# one engine are at least 8 ring_clk cycles apart and a command completes
+# before the next header.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # ----------------------------------------------------------------------------
 # Asynchronous reset
 # ----------------------------------------------------------------------------
-# ring_rst_n is free in this mode. It is bounded by one ring_clk period as in
-# the functional mode, and removal is not checked because its synchronizers
-# release on their own clocks.
+# ring_rst_n is free in this mode and keeps the functional bounds.
+# ring_rst_n's assertion may tear the held word at the ring edge that loads
+# it and still flip the toggle. clk takes that word no earlier than its second
+# edge after that ring edge, so ring_rst_n must reach the clk side and clear
+# ring_active within one clk period, whatever the ring side's delay. The ring
+# side, and ring_out_valid with the ring port's 4 ns output delay, keep one
+# ring_clk period. Removal is not checked because the synchronizers release
+# on their own clocks.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 943   -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports ring_rst_n]

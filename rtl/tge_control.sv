@@ -13,6 +13,7 @@ module tge_control #(
   input  logic                       control_write_valid,
   input  logic [31:0]                control_write_data,
   input  logic                       state_written,
+  input  logic                       access_open,
 
   output logic                       heap_clear_start,
   input  logic                       heap_clearing,
@@ -94,14 +95,20 @@ module tge_control #(
   logic refuse;
   logic load_done;
 
-  assign clear_request = (state == STOPPED) && run && stale && !heap_clearing && clear_needed;
+  // A ring access that started while the engine was stopped holds the
+  // sequencer in STOPPED until it is complete and a state write has marked the
+  // queue stale, so that no start meets it on a macro.
+  logic stopped_free;
+
+  assign stopped_free  = (state == STOPPED) && !access_open;
+  assign clear_request = stopped_free && run && stale && !heap_clearing && clear_needed;
 
   // Each event is qualified by advance, so it lasts exactly one clk cycle
   assign clear_issue = advance && clear_request;
   assign refuse      = advance && (state == RANGE_WAIT) && range_done && range_refused_now;
   assign load_done   = advance && (state == SETTLE) && quiet_done;
 
-  assign range_begin = ((state == STOPPED) && run && stale && !heap_clearing && !clear_needed)
+  assign range_begin = (stopped_free && run && stale && !heap_clearing && !clear_needed)
                     || ((state == CLEAR_FALL) && !heap_clearing);
 
   // --------------------------------------------------------------------------
@@ -165,7 +172,9 @@ module tge_control #(
 
       case (state)
         STOPPED: begin
-          if (run && !stale) begin
+          if (access_open) begin
+            state <= STOPPED;
+          end else if (run && !stale) begin
             state <= RESUME;
           end else if (run && heap_clearing) begin
             state <= CLEAR_FALL;

@@ -17,6 +17,7 @@ module tge_ring_crossing (
   input  logic [7:0]   engine_status,
   input  logic         engine_stopped,
   output logic         state_written,
+  output logic         access_open,
 
   output logic         access_valid,
   output logic         access_write,
@@ -164,6 +165,10 @@ module tge_ring_crossing (
   assign access_start   = access_request && engine_stopped;
   assign access_drop    = access_request && !engine_stopped;
   assign access_finish  = access_valid && access_done;
+
+  // From its start until a state write has reached the stale mark, an access
+  // keeps the sequencer in STOPPED.
+  assign access_open = access_start || access_valid || state_written;
 
   assign control_write_valid = execute && (command == COMMAND_CONTROL_WRITE);
   assign control_write_data  = data_words[0];

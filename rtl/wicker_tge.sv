@@ -111,6 +111,7 @@ module wicker_tge #(
   logic                  control_write_valid;
   logic [31:0]           control_write_data;
   logic                  state_written;
+  logic                  access_open;
   logic [7:0]            engine_status;
   logic                  engine_stopped;
 
@@ -135,6 +136,7 @@ module wicker_tge #(
     .control_write_valid(control_write_valid),
     .control_write_data (control_write_data),
     .state_written      (state_written),
+    .access_open        (access_open),
     .heap_clear_start   (heap_clear_start),
     .heap_clearing      (heap_clearing),
     .heap_busy          (heap_busy),
@@ -235,6 +237,7 @@ module wicker_tge #(
     .engine_status      (engine_status),
     .engine_stopped     (engine_stopped),
     .state_written      (state_written),
+    .access_open        (access_open),
     .access_valid       (access_valid),
     .access_write       (access_write),
     .access_target      (access_target),

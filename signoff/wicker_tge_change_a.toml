@@ -115,7 +115,7 @@ scheme = "reset"
 from   = ["ring_rst_n"]
 to     = ["u_ring_reset.stage*_reg", "u_ring_reset_in_core.stage*_reg"]
 modes  = ["func"]
-reason = "ring reset, synchronized to ring_clk and to clk"
+reason = "ring reset, synchronized to ring_clk and to clk. Its assertion reaches the clk side within one clk period of reaching the ring side, so the word strobe closes before clk can take a word that the ring side's assertion may have torn"
 
 # Word transfer, ring_clk to clk
 [[crossing]]
@@ -139,7 +139,7 @@ reason = "the read-back valid bit, two flops in ring_clk (u_ring.u_readback_sync
 scheme = "qualified"
 from   = ["u_crossing.readback_valid_reg", "u_crossing.readback_data[*]_reg", "u_crossing.tag_address[*]_reg", "u_crossing.tag_command[*]_reg"]
 to     = ["u_ring.out_data[*]_reg"]
-reason = "the read-back words change only while the synchronized valid bit is clear, and the ring substitutes them only while it is set"
+reason = "the read-back words change only when a read loads them, and no READBACK passes then, because headers to one engine are at least 8 ring_clk cycles apart and a command completes before the next header. The ring substitutes them only while the synchronized valid bit is set"
 
 # ----------------------------------------------------------------------------
 # Frozen release layout

@@ -95,6 +95,7 @@ module tb_control;
     .control_write_valid(control_write_valid),
     .control_write_data (control_write_data),
     .state_written      (state_written),
+    .access_open        (1'b0),
     .heap_clear_start   (heap_clear_start),
     .heap_clearing      (heap_clearing),
     .heap_busy          (heap_busy),

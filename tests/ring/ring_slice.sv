@@ -53,6 +53,7 @@ module ring_slice (
   logic         control_write_valid;
   logic [31:0]  control_write_data;
   logic         state_written;
+  logic         access_open;
   logic         access_valid;
   logic         access_write;
   logic [2:0]   access_target;
@@ -88,6 +89,7 @@ module ring_slice (
     .engine_status      (engine_status),
     .engine_stopped     (engine_stopped),
     .state_written      (state_written),
+    .access_open        (access_open),
     .access_valid       (access_valid),
     .access_write       (access_write),
     .access_target      (access_target),
