@@ -141,9 +141,12 @@ within the 3% per rail that the block was given. The top's drop adds to it.
 Full scan runs in 16 chains at 100 MHz with ``scan_en`` high, which also
 opens every clock gate. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``ring_clk``, each from ``scan_in[n]`` to ``scan_out[n]``. The scan flops
-have only an inverted output, and each chain inverts at every flop. The
-length of each chain is in the run record of R11, whose chains R13 keeps (655 or 656 flops on
-each ``clk`` chain, 112 on chain 15). The eight flops of the four reset synchronizers are not on a chain.
+have only an inverted output, and each chain inverts at every flop. Each
+``clk`` chain holds 655 or 656 flops and chain 15 holds 112 (R13). The
+stitching stage's chain report (``build/stitch/chains.rpt``) gives the length
+of each chain, and the tree stage's report (``build/cts/chains.rpt``) gives
+the same chains in their final order. The eight flops of the four reset
+synchronizers are not on a chain.
 
 8. Views and margins
 ====================

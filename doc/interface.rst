@@ -139,18 +139,23 @@ read-back packet in the engine that takes it (section 4.4).
   (it forwards an idle cycle in its place) until it has seen one idle input
   cycle. A packet that was cut by the reset is therefore never forwarded in
   part, and the first packet after the reset is taken only if an idle cycle
-  precedes it. A valid word in the first ``ring_clk`` cycle after the reset is
-  always dropped.
-* A packet that has fewer words than its command needs is discarded. No
-  command is ever performed in part.
+  precedes it. A valid word at the first rising edge of ``ring_clk`` after
+  ``ring_rst_n`` rises is always dropped, and one at the second may be. From
+  the third edge on, a packet that follows an idle cycle is taken.
+* A packet that has fewer words than its command needs is discarded without
+  setting a flag. No command is ever performed in part.
 * Words beyond the length of the command are forwarded and otherwise ignored.
 * An engine takes a packet only if ``rst_n`` has been seen released in the
-  ``ring_clk`` domain when its header arrives. While the core is in reset,
-  packets addressed to this engine are forwarded with the hop count
+  ``ring_clk`` domain when its header arrives. A header that arrives at the
+  third rising edge of ``ring_clk`` after ``rst_n`` rises, or later, is taken.
+  One that arrives earlier may be forwarded without being performed. A header
+  that arrives while ``rst_n`` is low sets no flag. Packets addressed to this
+  engine while the core is in reset are forwarded with the hop count
   decremented and are not performed.
 * Headers addressed to this engine must be at least 8 ``ring_clk`` cycles
   apart. A header that arrives sooner after the previous taken header is
-  dropped with its packet, and the sticky overrun flag is set.
+  forwarded with the hop count decremented and not performed, and the sticky
+  overrun flag is set.
 * ``ring_clk`` must be at most one quarter of the ``clk`` frequency.
 
 4.3 Commands
@@ -176,15 +181,23 @@ must carry, header included.
    0x9   READBACK         6      Returns the read-back register in words 1 to 5
    ====  ===============  =====  ==================================================
 
-Other codes are taken as NOP. Multi-word values are sent least significant
-word first. Table numbers are 0 (gap and off durations), 1 (packet length) and
-2 (burst count). Table 3 and generators 3 are taken as NOP.
+Other codes are taken as NOP. Address bits that a command does not name are
+ignored, although the read-back tag returns all 16 (section 4.4). Multi-word
+values are sent least significant word first. Table numbers are 0 (gap and
+off durations), 1 (packet length) and 2 (burst count). Table 3 and generator 3
+are taken as NOP, and they change neither the read-back register nor a flag.
 
 * SEED_WRITE, SEED_READ, TABLE_WRITE, TABLE_READ, STATE_WRITE and STATE_READ
-  are performed only while the engine is stopped (status bit ``stopped``). At
-  any other time they are dropped at once and the sticky flag
+  are accesses. An access is performed only if the engine is stopped (status
+  bit ``stopped``) in the ``clk`` cycle in which its packet is complete. At
+  any other time it is dropped at once and the sticky flag
   ``access_dropped`` is set.
-* STATE_WRITE marks the queue stale, so the next start reloads it.
+* A performed access holds the engine stopped until the access has
+  completed. A start that is already pending then, such as one written while
+  a stop completes, is delayed by up to four ``clk`` cycles, or five after a
+  STATE_WRITE.
+* A performed STATE_WRITE marks the queue stale before the engine can leave
+  ``stopped``, so the start that follows reloads the queue.
 * Every read command that is taken, including one that is then dropped,
   clears the read-back valid bit before anything else. A read that is
   performed sets it again with the new contents.
@@ -206,7 +219,8 @@ replaces the five words by the register's contents as they pass.
    2 to 5  Data words 0 to 3, least significant first, unused words zero
    ======  =========================================================================
 
-When the valid bit is clear, words 1 to 5 are returned as zero. A STATUS_READ
+When the valid bit is clear, words 1 to 5 are returned as zero. A READBACK of
+fewer than six words has the words that pass replaced. A STATUS_READ
 returns the status word in data word 0. A SEED_READ returns the three
 component states in data words 0 to 2. A TABLE_READ returns the entry in data
 words 0 and 1. A STATE_READ returns the state word in data words 0 to 3.
@@ -221,8 +235,9 @@ words 0 and 1. A STATE_READ returns the state word in data words 0 to 3.
   ``stopped`` is set before it accesses a table, a state word or a seed.
 * Two commands are never in flight together. A command completes in ``clk``
   before the next header can arrive.
-* A ring access and the running engine never meet on a macro, since accesses
-  are performed only while stopped.
+* A ring access and the engine never meet on a macro, because an access is
+  performed only while the engine is stopped and holds it stopped until the
+  access has completed.
 
 5. Registers
 ============
@@ -239,32 +254,38 @@ words 0 and 1. A STATE_READ returns the state word in data words 0 to 3.
    8       clear        1 clears the sticky flags; not stored
    ======  ===========  ==========================================================
 
-Writing ``run`` = 1 while stopped starts the engine (section 7). Writing it
-while the engine is starting or running has no further effect. Writing
-``run`` = 0 stops the engine: a start in progress completes its load and the
-engine then stops without a pop. The ``run`` bit is cleared by the engine when
-a start is refused.
+Other bits are ignored.
+
+Writing ``run`` = 1 while stopped starts the engine (section 7). Written while
+a stop completes, ``run`` = 1 starts the engine once the stop is complete and
+no access is in progress (section 4.3). Writing it while the engine is
+starting or running has no further effect. Writing ``run`` = 0 stops the
+engine. During a start, the ``run`` bit as it stands when the load completes
+decides whether the engine runs or stops, and a start that stops makes no
+pop. The ``run`` bit is cleared by the engine when a start is refused.
 
 5.2 Status word
 ---------------
 
 .. table:: Status word (STATUS_READ, data word 0)
 
-   ======  ================  ====================================================
+   ======  ================  ===========================================================
    Bits    Name              Meaning
-   ======  ================  ====================================================
+   ======  ================  ===========================================================
    0       run               The control bit
-   1       running           Pops are enabled
+   1       running           Pops are enabled. Falls at the end of the first slot that
+                             sees ``run`` = 0, so a stall delays it
    2       stopped           Not running, not starting, no event in flight
    3       stale             The next start clears and reloads the queue
    4       clearing          The heap is being cleared
    5       starting          The start sequence is in progress
    8       range_refused     Sticky: a start was refused for its time range
    9       access_dropped    Sticky: an access was dropped while not stopped
-   10      overrun           Sticky: a header arrived too soon and was dropped
-   ======  ================  ====================================================
+   10      overrun           Sticky: a header arrived too soon and was not performed
+   ======  ================  ===========================================================
 
-Other bits read zero.
+Other bits read zero. Until ``run`` = 1 is written, the clear after ``rst_n``
+shows ``clearing`` and ``stopped``, and accesses are performed during it.
 
 5.3 Generator state
 -------------------
@@ -393,10 +414,14 @@ Writing ``run`` = 1 while stopped starts the engine:
 1. If the queue is stale (after ``rst_n`` and after a STATE_WRITE), the heap
    is cleared. The clear after ``rst_n`` begins by itself and takes 128
    cycles.
-2. If the queue is stale, every state word is read. If any active stream's
-   time lies 2^34 ticks or more after the earliest active time (48-bit times,
-   compared relative to the first active stream), the start is refused:
-   ``run`` is cleared, ``range_refused`` is set and the engine stays stopped.
+2. If the queue is stale, every state word is read. Each active time is taken
+   as a signed 48-bit difference from the first active stream's time, and the
+   start is refused when the largest difference exceeds the smallest by 2^34
+   or more. On a refusal ``run`` is cleared and ``range_refused`` is set. The
+   engine reports ``stopped`` once the range pass's reads have left the
+   pipeline, 12 cycles later with the port ready, and shows neither
+   ``starting`` nor ``stopped`` in between (status word 0x0000_0108 when no
+   other flag is set).
 3. If the queue is stale, every active stream is loaded in index order. Its
    time and state are not changed, no uniform is drawn and no descriptor is
    sent. The queue is then no longer stale.
@@ -411,6 +436,8 @@ stop.
 Writing ``run`` = 0 ends pops. Every stream in flight completes its
 descriptor, its state write and its return to the queue. The engine then
 reports ``stopped``. A stall (``desc_ready`` low) delays the report.
+Descriptors already in the FIFO can still wait behind a stalled port when
+``stopped`` is reported, and they leave in order.
 
 8. Resets
 =========

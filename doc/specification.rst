@@ -369,16 +369,19 @@ this engine is held for one ``ring_clk`` cycle together with a toggle that
 changes with every word. The toggle enters ``clk`` through a two-flop
 synchronizer, and the held word is captured when the synchronized toggle
 changes. Commands are assembled, performed and answered in ``clk``. The
-read-back register is held stable in ``clk`` while its flag is set, and the
-ring side reads its words only after the flag has passed a two-flop
-synchronizer into ``ring_clk``.
+read-back register changes only when a read loads it, and no READBACK passes
+then, because headers to one engine are at least 8 ``ring_clk`` cycles apart
+and a command completes before the next header. The ring side substitutes
+the register's words only while its valid bit, passed through a two-flop
+synchronizer into ``ring_clk``, is set.
 
 Every path between the two domains is bounded with ``set_max_delay
 -ignore_clock_latency`` at one ``clk`` period (943 ps) and has no hold check.
-No word is captured until its qualifier has passed a synchronizer, which
-takes at least one further clock edge, so a bounded word has settled by then.
-The held word stays stable for 10 ns, longer than the bound and the three
-``clk`` cycles of the synchronizer and the capture.
+The held word is captured only after its toggle has passed a synchronizer,
+which takes at least one further clock edge, and the read-back words are
+taken only while no read loads them, so a bounded word has settled when it
+is captured. The held word stays stable for 10 ns, longer than the bound and
+the three ``clk`` cycles of the synchronizer and the capture.
 
 8. Stall, control and reset
 ===========================
@@ -414,7 +417,8 @@ A start from a stale queue is sequenced by ``tge_control`` in four steps:
 
 1. After ``rst_n``, the heap clear of section 4.4.
 2. A range pass reads every state word, one per slot, and refuses the start
-   if an active time lies 2^34 ticks or more after the earliest.
+   if the active times, taken relative to the first active stream, span 2^34
+   ticks or more (Wicker-TGE Interface Specification, section 7.2).
 3. A load pass sends every active stream through the event pipeline as a start
    event. A stream that finds the heap full parks.
 4. The first pop waits until the last start event has reached the queue.
@@ -425,9 +429,19 @@ at once.
 
 A stop ends pops. Every event in flight completes its descriptor, its state
 write and its return, and the engine then reports stopped, about 14 cycles
-later when the port does not stall. Ring accesses to tables, state words and
-seeds are performed only while stopped and are dropped at once otherwise, so
-the crossing never waits for a macro.
+later when the port does not stall.
+
+A ring access to a table, a state word or a seed is dropped with
+``access_dropped`` when the engine is not stopped in the access's execute
+cycle, so the crossing never waits for a macro. Otherwise it is performed,
+and ``access_open`` from ``tge_ring_crossing`` is high in its start cycle,
+in the three cycles in which it is open and, after a STATE_WRITE, in the
+cycle of ``state_written``. ``tge_control`` leaves STOPPED (to resume, to
+clear or to the range pass) only while ``access_open`` is low. The engine is
+therefore held stopped until the access has completed, every pop reads its
+own state word, and a STATE_WRITE has marked the queue stale before a start
+continues, so the start reloads the queue. A start that is already pending
+is delayed by up to four cycles, or five after a STATE_WRITE.
 
 8.3 Reset
 ---------
@@ -457,6 +471,24 @@ after placement. Because ``ring_clk`` runs at most at a quarter of ``clk``
 (Wicker-TGE Interface Specification, section 4.2), four ``ring_clk`` cycles
 are never shorter than 16 ``clk`` cycles.
 
+The assertion of ``ring_rst_n`` needs a bound of its own. The output of
+``u_ring_reset`` (``ring_clk``) gates the enables of ``word_held`` and
+``word_toggle`` in ``tge_ring``, which have no reset, so an assertion that
+meets the ring edge that loads a word can leave the held word torn and still
+flip the toggle. The output of ``u_ring_reset_in_core`` (``clk``) is
+registered into ``ring_active`` in ``tge_ring_crossing``, which gates the
+word strobe. Because the toggle passes two synchronizer flops, the strobe can
+take the word only after the second ``clk`` edge that follows the ring edge,
+more than one ``clk`` period later, and ``ring_active`` is loaded at that
+edge. The assertion must therefore reach ``u_ring_reset_in_core`` within one
+``clk`` period (943 ps) of reaching ``u_ring_reset``. The constraints bound
+``ring_rst_n`` at 943 ps from the port to every ``clk`` endpoint in both
+modes, which meets this whatever the ring side's delay. The ``ring_clk``
+endpoints and ``ring_out_valid``, which the reset clears at once and which
+has the ring port's 4 ns output delay, keep one ``ring_clk`` period (10 ns).
+``rst_n`` is bounded at 943 ps to every endpoint in the func mode and is held
+high in the shift mode.
+
 9. Scan and test
 ================
 
@@ -466,15 +498,23 @@ wedges of equal count around the centre of the scan ports on the south edge,
 from west to east. Each chain runs out along one half of its wedge and back
 along the other, so that its head and tail lie near its ports. The
 ``ring_clk`` flops make the wedge of chain 15. After the clock tree is built,
-each chain is regrouped by the tree net above its leaf buffers. A chain whose last flop would be a synchronizer's first stage has its
-last two flops swapped. The chains as built are listed below.
+each chain is regrouped by the tree net above its leaf buffers. A chain
+whose last flop would be a synchronizer's first stage has its last two flops
+swapped.
+
+The release has 9,943 scan flops. The 112 ``ring_clk`` flops make chain 15,
+and the other 9,831 split into 655 or 656 on each ``clk`` chain. The table
+below gives the chains as built, from the stitching stage's chain report
+(``build/stitch/chains.rpt``). The regrouping keeps the flops of every chain,
+so the tree stage's report (``build/cts/chains.rpt``), which gives the final
+order, has the same lengths.
 
 .. table:: Scan chains
 
    ==========  ============  ==================
    Chains      Clock         Flops per chain
    ==========  ============  ==================
-   0 to 14     ``clk``       640 or 641
+   0 to 14     ``clk``       655 or 656
    15          ``ring_clk``  112
    ==========  ============  ==================
 
@@ -489,7 +529,7 @@ flops have no asynchronous reset. Clock gates take ``scan_en`` on their test
 enable, so every gated register shifts.
 
 In the shift mode both clocks run at 100 MHz and every port has a 4 ns input
-and output budget. A chain of 641 flops loads in about 6.4 us.
+and output budget. The longest chain, 656 flops, loads in 6.56 us.
 
 10. Floorplan and power
 =======================
@@ -563,8 +603,11 @@ Pins are placed by edge as listed below.
            ``ring_rst_n``
    ======  =============================================================  =====================
 
-Each of the west and east edges carries 272 bus pins per layer, at a pitch of
-about 0.42 um (nine M4 or seven M6 tracks).
+The 544 bus pins of the west or east edge share its height less 20 um, which
+gives 107.44 / 544 = 0.1975 um. This is rounded down to a multiple of
+0.192 um, where the M4 (0.048 um) and M6 (0.064 um) tracks meet, so the pins
+are 0.192 um apart. They alternate between the layers, so each edge carries
+272 pins per layer at 0.384 um (eight M4 or six M6 tracks).
 
 10.5 Routing
 ------------

@@ -40,13 +40,15 @@ package tge_model_pkg;
   localparam longint unsigned RANGE_SPAN = 64'd1 << 34;
 
   // Engine mode as the host knows it. Only STOPPED allows table, seed and
-  // state accesses.
+  // state accesses. RESTARTING is a stop or a refusal that run = 1 met
+  // before stopped was reported, so the engine starts again once stopped.
   typedef enum int {
     MODE_STOPPED,
     MODE_STARTING,
     MODE_RUNNING,
     MODE_STOPPING,
-    MODE_REFUSING
+    MODE_REFUSING,
+    MODE_RESTARTING
   } tge_mode_e;
 
   typedef struct {
@@ -236,6 +238,11 @@ package tge_model_pkg;
     // First host sequencing error, empty when none
     string        violation;
 
+    // Access awaiting its outcome
+    bit           access_unsettled;
+    bit           unsettled_read;
+    bit [31:0]    unsettled_packet [$];
+
     function new();
       foreach (generator[g]) generator[g] = new(g);
       foreach (state[i]) state[i] = '0;
@@ -276,6 +283,9 @@ package tge_model_pkg;
       copy.pops             = pops;
       copy.starts           = starts;
       copy.segment_hits     = segment_hits;
+      copy.access_unsettled = access_unsettled;
+      copy.unsettled_read   = unsettled_read;
+      copy.unsettled_packet = unsettled_packet;
       copy.readback_valid   = readback_valid;
       copy.readback_command = readback_command;
       copy.readback_address = readback_address;
@@ -307,6 +317,9 @@ package tge_model_pkg;
       flight.delete();
       slot           = 0;
       pops           = 0;
+      access_unsettled = 1'b0;
+      unsettled_read   = 1'b0;
+      unsettled_packet.delete();
       readback_valid = 1'b0;
       readback_command = '0;
       readback_address = '0;
@@ -541,7 +554,17 @@ package tge_model_pkg;
           mask[STATUS_STARTING]      = 1'b0;
           mask[STATUS_RANGE_REFUSED] = 1'b0;
         end
+        MODE_RESTARTING: begin
+          mask[STATUS_RUN]           = 1'b0;
+          mask[STATUS_RUNNING]       = 1'b0;
+          mask[STATUS_STOPPED]       = 1'b0;
+          mask[STATUS_STALE]         = 1'b0;
+          mask[STATUS_CLEARING]      = 1'b0;
+          mask[STATUS_STARTING]      = 1'b0;
+          mask[STATUS_RANGE_REFUSED] = 1'b0;
+        end
       endcase
+      if (access_unsettled) mask[STATUS_ACCESS_DROPPED] = 1'b0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -554,6 +577,7 @@ package tge_model_pkg;
       readback_address = address;
       foreach (readback_data[w]) readback_data[w] = '0;
       foreach (readback_mask[w]) readback_mask[w] = '1;
+      unsettled_read = 1'b0;
     endfunction
 
     // Words 1 to 4 of the read-back payload: tag and data, with masks
@@ -569,13 +593,67 @@ package tge_model_pkg;
         word[w + 1] = readback_data[w];
         mask[w + 1] = readback_mask[w];
       end
+      if (unsettled_read) foreach (mask[w]) mask[w] = '0;
     endfunction
 
-    function bit access_allowed();
+    // While RESTARTING, the engine is stopped for a cycle or a few, and an
+    // access that meets them is performed. Its outcome stays open until the
+    // host has read it, with every read-back bit unknown after a read.
+    function bit access_allowed(bit [31:0] word [$]);
       if (mode == MODE_STOPPED) return 1'b1;
       if (mode == MODE_REFUSING) note_violation("access while a start is being refused");
+      if (mode == MODE_RESTARTING) begin
+        if (access_unsettled) note_violation("second access before the first one's outcome was read");
+        access_unsettled = 1'b1;
+        unsettled_packet = word;
+        unsettled_read   = word[0][27:24] inside {CMD_SEED_READ, CMD_TABLE_READ, CMD_STATE_READ};
+        if (unsettled_read) readback_valid = 1'b1;
+        return 1'b0;
+      end
       access_dropped = 1'b1;
       return 1'b0;
+    endfunction
+
+    // Outcome read by the host
+    function void settle_access(bit performed);
+      tge_mode_e held_mode;
+      if (!access_unsettled) return;
+      access_unsettled = 1'b0;
+      if (performed) begin
+        held_mode = mode;
+        mode      = MODE_STOPPED;
+        perform(unsettled_packet);
+        mode      = held_mode;
+      end
+      else begin
+        access_dropped = 1'b1;
+        if (unsettled_read) clear_readback(unsettled_packet[0][27:24], unsettled_packet[0][15:0]);
+      end
+      unsettled_read = 1'b0;
+      unsettled_packet.delete();
+    endfunction
+
+    // Queue, stores and generators from a replayed copy
+    function void adopt_engine(tge_engine_model other);
+      state         = other.state;
+      state_written = other.state_written;
+      table_entry   = other.table_entry;
+      entry_written = other.entry_written;
+      foreach (generator[g]) begin
+        generator[g].s1 = other.generator[g].s1;
+        generator[g].s2 = other.generator[g].s2;
+        generator[g].s3 = other.generator[g].s3;
+      end
+      states_known  = other.states_known;
+      stale         = other.stale;
+      range_refused = other.range_refused;
+      queued        = other.queued;
+      flight        = other.flight;
+      slot          = other.slot;
+      pops          = other.pops;
+      starts        = other.starts;
+      segment_hits  = other.segment_hits;
+      if (other.violation != "") note_violation(other.violation);
     endfunction
 
     // Performs one complete packet taken by this engine
@@ -597,7 +675,10 @@ package tge_model_pkg;
           end
           if (word[1][0]) begin
             if (mode == MODE_STOPPED) start();
-            else if (mode == MODE_STOPPING || mode == MODE_REFUSING) note_violation("start before stopped was reported");
+            else if (mode == MODE_STOPPING || mode == MODE_REFUSING) begin
+              run  = 1'b1;
+              mode = MODE_RESTARTING;
+            end
           end
           else begin
             run = 1'b0;
@@ -615,7 +696,7 @@ package tge_model_pkg;
 
         CMD_SEED_WRITE: begin
           number = address[1:0];
-          if (number != 2'd3 && access_allowed()) begin
+          if (number != 2'd3 && access_allowed(word)) begin
             generator[number].s1 = word[1];
             generator[number].s2 = word[2];
             generator[number].s3 = word[3];
@@ -626,7 +707,7 @@ package tge_model_pkg;
           number = address[1:0];
           if (number != 2'd3) begin
             clear_readback(command, address);
-            if (access_allowed()) begin
+            if (access_allowed(word)) begin
               readback_valid   = 1'b1;
               readback_data[0] = generator[number].s1;
               readback_data[1] = generator[number].s2;
@@ -636,7 +717,7 @@ package tge_model_pkg;
         end
 
         CMD_TABLE_WRITE: begin
-          if (address[9:8] != 2'd3 && access_allowed()) begin
+          if (address[9:8] != 2'd3 && access_allowed(word)) begin
             table_entry[address[9:8]][address[7:0]]   = {word[2], word[1]};
             entry_written[address[9:8]][address[7:0]] = 1'b1;
           end
@@ -645,7 +726,7 @@ package tge_model_pkg;
         CMD_TABLE_READ: begin
           if (address[9:8] != 2'd3) begin
             clear_readback(command, address);
-            if (access_allowed()) begin
+            if (access_allowed(word)) begin
               if (!entry_written[address[9:8]][address[7:0]]) note_violation("read of a table entry that was never written");
               readback_valid   = 1'b1;
               readback_data[0] = table_entry[address[9:8]][address[7:0]][31:0];
@@ -655,7 +736,7 @@ package tge_model_pkg;
         end
 
         CMD_STATE_WRITE: begin
-          if (access_allowed()) begin
+          if (access_allowed(word)) begin
             state[address[7:0]]         = {word[4], word[3], word[2], word[1]};
             state_written[address[7:0]] = 1'b1;
             stale = 1'b1;
@@ -664,7 +745,7 @@ package tge_model_pkg;
 
         CMD_STATE_READ: begin
           clear_readback(command, address);
-          if (access_allowed()) begin
+          if (access_allowed(word)) begin
             if (!state_written[address[7:0]]) note_violation("read of a state word that was never written");
             readback_valid = 1'b1;
             for (int w = 0; w < 4; w++) begin

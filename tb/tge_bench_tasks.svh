@@ -326,3 +326,135 @@ endtask
 task automatic set_inactive_from(int first);
   for (int i = first; i < STREAMS; i++) stream_config[i] = inactive_state();
 endtask
+
+// ============================================================================
+// Restarts settled by replay
+// ============================================================================
+
+// desc_ready pulses
+int ready_pulse_period = 0;
+int ready_pulse_phase  = 0;
+
+always @(posedge clk) begin
+  if (ready_pulse_period > 0) begin
+    ready_mode        = (ready_pulse_phase == 0) ? READY_HIGH : READY_LOW;
+    ready_pulse_phase = (ready_pulse_phase + 1) % ready_pulse_period;
+  end
+end
+
+// Pops that can lie between the opening of a window and the stop: output
+// register and FIFO, the events ahead of their push, the slot that sees
+// run = 0 and the stop packet's wait for the ring
+int restart_stop_limit = 24;
+
+task automatic open_restart_window(output tge_engine_model snapshot);
+  snapshot = model.clone();
+  held_descriptors.delete();
+  descriptors_held = 1'b1;
+endtask
+
+// Status polls that leave the model's mode alone
+task automatic poll_stopped(output bit [31:0] status);
+  for (int poll = 0; poll < 400; poll++) begin
+    read_status(status);
+    if (status[STATUS_STOPPED] && !status[STATUS_STARTING] && !status[STATUS_RUN]) begin
+      while (clk_cycle - last_valid_cycle < 48) @(posedge clk);
+      return;
+    end
+  end
+  bench_fail("engine never reported stopped after a restart");
+endtask
+
+task automatic poll_running(output bit [31:0] status);
+  for (int poll = 0; poll < 400; poll++) begin
+    read_status(status);
+    if (status[STATUS_RUNNING]) return;
+  end
+  bench_fail("engine never reported running after a restart");
+endtask
+
+// Stream whose time and sequence a descriptor carries in place of its own
+function automatic string borrowed_fields(tge_engine_model engine, bit [31:0] access [$], bit [103:0] data);
+  if (access.size() == 5 && access[0][27:24] == CMD_STATE_WRITE && {access[2][15:0], access[1]} == data[61:14] &&
+      {access[3][15:0], access[2][31:16]} == data[93:62]) begin
+    return $sformatf(", the time and sequence written to stream %0d", access[0][7:0]);
+  end
+  for (int i = 0; i < STREAMS; i++) begin
+    if (i != int'(data[103:94]) && engine.state[i][79:0] == data[93:14]) return $sformatf(", the time and sequence of stream %0d", i);
+  end
+  return "";
+endfunction
+
+// The engine stopped behind some of the held descriptors and started again,
+// with the open access performed at the stop or dropped. Every stop point is
+// tried on a copy of the model from the window's opening, and the latest that
+// gives all held descriptors is adopted. Where the stop changes no order,
+// earlier points give the same descriptors and stores. With may_skip_start
+// a refusal may also have cleared the start.
+task automatic settle_restart(input tge_engine_model snapshot, input bit [31:0] access [$], input bit performed,
+                              input bit may_skip_start, output int stop_point);
+  tge_engine_model continuing;
+  tge_engine_model candidate;
+  tge_engine_model chosen;
+  tge_descriptor_t expected;
+  string           mismatch;
+  string           given;
+  int              furthest;
+  bit              matched;
+  bit              popped;
+
+  continuing = snapshot.clone();
+  furthest   = -1;
+  mismatch   = "no stop point tried";
+  stop_point = -1;
+
+  // Stop points
+  for (int stop = 0; stop <= held_descriptors.size() && stop <= restart_stop_limit; stop++) begin
+    for (int skip = 0; skip <= int'(may_skip_start) && stop_point != stop; skip++) begin
+      candidate = continuing.clone();
+      candidate.confirm_stopped();
+      if (performed && access.size() > 0) candidate.perform(access);
+      if (skip == 0) candidate.start();
+      matched = 1'b1;
+      for (int i = stop; i < held_descriptors.size() && matched; i++) begin
+        popped = candidate.next_descriptor(expected);
+        if (!popped || held_descriptors[i] !== pack_descriptor(expected)) begin
+          matched = 1'b0;
+          if (i >= furthest) begin
+            furthest = i;
+            given    = popped ? describe(expected) : "no pop";
+            mismatch = $sformatf("held descriptor %0d of %0d is %s%s, model gives %s after a stop behind %0d of them", i + 1,
+                                 held_descriptors.size(), describe(unpack_descriptor(held_descriptors[i])),
+                                 borrowed_fields(candidate, access, held_descriptors[i]), given, stop);
+          end
+        end
+      end
+      if (matched) begin
+        chosen     = candidate;
+        stop_point = stop;
+      end
+    end
+    if (stop == held_descriptors.size()) break;
+    if (!continuing.next_descriptor(expected)) break;
+    if (held_descriptors[stop] !== pack_descriptor(expected)) begin
+      if (stop > furthest) begin
+        furthest = stop;
+        mismatch = $sformatf("held descriptor %0d of %0d is %s%s before any stop, model gives %s", stop + 1, held_descriptors.size(),
+                             describe(unpack_descriptor(held_descriptors[stop])), borrowed_fields(continuing, access, held_descriptors[stop]),
+                             describe(expected));
+      end
+      break;
+    end
+  end
+  if (stop_point < 0) begin
+    bench_fail(mismatch);
+    return;
+  end
+
+  // Adoption
+  model.adopt_engine(chosen);
+  model.confirm_stopped();
+  model.run        = 1'b0;
+  descriptors_held = 1'b0;
+  held_descriptors.delete();
+endtask

@@ -14,7 +14,7 @@ function automatic void select_test_settings();
     "workload":           begin ring_period_ns = 10.0; watchdog_ns = 100000.0; end
     "stalls":             begin watchdog_ns = 60000.0;  end
     "ring_commands":      begin watchdog_ns = 60000.0;  end
-    "start_stop_access":  begin watchdog_ns = 50000.0;  end
+    "start_stop_access":  begin watchdog_ns = 450000.0; end
     "start_order_range":  begin watchdog_ns = 130000.0; end
     "heap_stress":        begin watchdog_ns = 140000.0; end
     "min_gap_saturated":  begin watchdog_ns = 150000.0; end
@@ -23,6 +23,7 @@ function automatic void select_test_settings();
     "reset_crossing":     begin watchdog_ns = 150000.0; end
     "start_race":         begin watchdog_ns = 150000.0; end
     "range_and_cut":      begin ring_period_ns = 10.0; watchdog_ns = 100000.0; end
+    "access_resume":      begin watchdog_ns = 400000.0; end
     default:              begin end
   endcase
 endfunction
@@ -32,7 +33,7 @@ task automatic run_test();
     "workload":           test_workload();
     "stalls":             test_stalls();
     "ring_commands":      test_ring_commands();
-    "start_stop_access":  test_start_stop_access();
+    "start_stop_access":  begin test_start_stop_access(); test_access_resume(1'b0); end
     "start_order_range":  test_start_order_range();
     "heap_stress":        test_heap_stress();
     "min_gap_saturated":  test_min_gap_saturated();
@@ -41,6 +42,7 @@ task automatic run_test();
     "reset_crossing":     test_reset_crossing();
     "start_race":         test_start_race();
     "range_and_cut":      test_range_and_cut();
+    "access_resume":      test_access_resume(1'b1);
     default:              bench_fail($sformatf("unknown test '%s'", test_name));
   endcase
 endtask
@@ -1300,4 +1302,314 @@ task automatic test_range_and_cut();
   start_engine();
   wait_descriptors(100);
   stop_engine();
+endtask
+
+// ============================================================================
+// access_resume
+// ============================================================================
+
+typedef enum int {
+  RACE_STATE_READ,
+  RACE_STATE_WRITE,
+  RACE_TABLE_WRITE
+} race_access_e;
+
+// clk cycles from the ring edge after an access's last word to its execute
+int race_arrival_cycles = 4;
+int race_segment        = 0;
+
+function automatic string race_name(race_access_e kind);
+  case (kind)
+    RACE_STATE_READ:  return "STATE_READ of stream 202";
+    RACE_STATE_WRITE: return "STATE_WRITE of stream 43";
+    default:          return "TABLE_WRITE of a length segment";
+  endcase
+endfunction
+
+function automatic string outcome_name(bit performed);
+  if (performed) return "performed";
+  return "dropped";
+endfunction
+
+function automatic bit [47:0] earliest_active_time();
+  bit        found;
+  bit [47:0] earliest;
+  found = 1'b0;
+  for (int i = 0; i < STREAMS; i++) begin
+    if (is_active(model.state[i]) && (!found || key_earlier(model.state[i][35:0], i, earliest[35:0], 0))) begin
+      found    = 1'b1;
+      earliest = model.state[i][47:0];
+    end
+  end
+  return earliest;
+endfunction
+
+// Access packets
+task automatic race_packet(input race_access_e kind, output bit [31:0] packet [$]);
+  bit [127:0] word;
+  bit [63:0]  entry;
+  case (kind)
+    RACE_STATE_READ: begin
+      packet = {header(CMD_STATE_READ, 16'd202)};
+    end
+    RACE_STATE_WRITE: begin
+      word = make_state(earliest_active_time() - 48'(random_range(1, 64)), random_word(), 16'(random_range(16'h0040, 16'h0400)), 0,
+                        3'(random_range(0, 1)), 0, 0, 16'(random_range(0, 12)), 1'b1, 3'(random_word()));
+      packet = {header(CMD_STATE_WRITE, 16'd43), word[31:0], word[63:32], word[95:64], word[127:96]};
+    end
+    default: begin
+      race_segment = int'(random_range(0, 3));
+      entry        = make_entry(32'(random_range(64, 9000)), 24'(random_range(0, 65535)), 5'd20, 3'(random_word()));
+      packet       = {header(CMD_TABLE_WRITE, {6'd0, 2'd1, 8'(race_segment)}), entry[31:0], entry[63:32]};
+    end
+  endcase
+endtask
+
+// The pulses restart at the stop's header and desc_ready falls hold_after
+// cycles later, so the stop has made the same progress in every race of a
+// sweep and completes a fixed number of cycles after desc_ready rises again,
+// lead cycles before the access reaches the crossing.
+task automatic race_ready(longint first_header, int words, int lead, int hold_after);
+  realtime arrival;
+  do @(posedge ring_clk); while (ring_last_header == first_header);
+  arrival = $realtime + (16 + words) * ring_period_ns + race_arrival_cycles * period_ns;
+  @(posedge clk);
+  ready_pulse_phase = 0;
+  for (int cycle = 0; $realtime + (lead + 1) * period_ns < arrival; cycle++) begin
+    if (cycle == hold_after) begin
+      ready_pulse_period = 0;
+      ready_mode         = READY_LOW;
+    end
+    @(posedge clk);
+  end
+  ready_pulse_period = 0;
+  ready_mode         = READY_HIGH;
+endtask
+
+// Stop, start and access, 8 ring cycles apart
+task automatic stop_restart_race(input race_access_e kind, input int lead, input int hold_after, output bit performed,
+                                 output int stop_point);
+  tge_engine_model snapshot;
+  bit [31:0]       packet [$];
+  bit [31:0]       tag;
+  bit [31:0]       data [4];
+  bit [31:0]       status;
+  bit [127:0]      word;
+  bit [63:0]       entry;
+  bit              written;
+  longint          first_header;
+
+  // Race
+  race_packet(kind, packet);
+  open_restart_window(snapshot);
+  first_header = ring_last_header;
+  fork
+    begin
+      write_control(1'b0);
+      write_control(1'b1, 1'b1);
+      ring_send(packet);
+    end
+    race_ready(first_header, packet.size(), lead, hold_after);
+  join
+
+  // Outcome from the tag or access_dropped
+  if (kind == RACE_STATE_READ) begin
+    host_readback(tag, data);
+    performed = tag[31];
+    word      = {data[3], data[2], data[1], data[0]};
+    if (performed && (tag !== {1'b1, 3'b000, CMD_STATE_READ, 8'h00, 16'd202} || word !== model.state[202])) begin
+      bench_fail($sformatf("read-back of a performed state read is tag %h word %h, stream 202 holds %h", tag, word, model.state[202]));
+    end
+    if (!performed && (tag !== 0 || word !== 0)) bench_fail($sformatf("read-back of a dropped state read is tag %h word %h", tag, word));
+    model.settle_access(performed);
+    read_status(status);
+  end
+  else begin
+    read_status(status);
+    performed = !status[STATUS_ACCESS_DROPPED];
+    model.settle_access(performed);
+  end
+  if (status[STATUS_STALE] !== (performed && kind == RACE_STATE_WRITE)) begin
+    bench_fail($sformatf("stale is %b after a %s %s", status[STATUS_STALE], outcome_name(performed), race_name(kind)));
+  end
+
+  // Traffic after the restart
+  poll_running(status);
+  while (held_descriptors.size() < restart_stop_limit + 40) @(posedge clk);
+  write_control(1'b0);
+  poll_stopped(status);
+
+  // Replay, with the written word first after a reload
+  written = 1'b0;
+  foreach (held_descriptors[i]) begin
+    if (held_descriptors[i][103:94] == 10'd43 && held_descriptors[i][93:14] == {packet[3][15:0], packet[2], packet[1]}) written = 1'b1;
+  end
+  settle_restart(snapshot, packet, performed, 1'b0, stop_point);
+  if (kind == RACE_STATE_WRITE && written !== performed) begin
+    if (written) bench_fail("the word written to stream 43 reached a descriptor after a dropped write");
+    else bench_fail("the word written to stream 43 never reached a descriptor after a performed write");
+  end
+
+  // Stores
+  case (kind)
+    RACE_STATE_WRITE: read_state(43, word);
+    RACE_TABLE_WRITE: read_table(1, race_segment, entry);
+    default:          read_state(202, word);
+  endcase
+  check_stores(2);
+
+  // Next race
+  ready_pulse_period = 16;
+  start_engine();
+  wait_descriptors(4);
+endtask
+
+// A start refused for its range, a second start gap ring cycles after the
+// first and an access 8 cycles after that. The core reset places the refusal
+// against the ring to one clk cycle, as in start_race.
+task automatic refusal_restart_race(input int gap, input int shift, input bit write, output bit performed,
+                                    output longint stopped_after);
+  tge_engine_model snapshot;
+  bit [31:0]       packet [$];
+  bit [31:0]       tag;
+  bit [31:0]       data [4];
+  bit [31:0]       status;
+  bit [127:0]      word;
+  longint          start_cycle;
+  int              stop_point;
+
+  word = inactive_state();
+  if (write) packet = {header(CMD_STATE_WRITE, 16'd202), word[31:0], word[63:32], word[95:64], word[127:96]};
+  else packet = {header(CMD_STATE_READ, 16'd202)};
+
+  // Race
+  reset_stopped_engine(shift);
+  write_control(1'b1);
+  start_cycle = clk_cycle;
+  open_restart_window(snapshot);
+  ring_send({header(CMD_CONTROL_WRITE, 16'(random_word())), 32'h0000_0001}, gap);
+  ring_send(packet);
+
+  // Outcome from the tag or access_dropped
+  if (!write) begin
+    host_readback(tag, data);
+    performed = tag[31];
+    word      = {data[3], data[2], data[1], data[0]};
+    if (performed && (tag !== {1'b1, 3'b000, CMD_STATE_READ, 8'h00, 16'd202} || word !== model.state[202])) begin
+      bench_fail($sformatf("read-back of a performed state read is tag %h word %h, stream 202 holds %h", tag, word, model.state[202]));
+    end
+    if (!performed && (tag !== 0 || word !== 0)) bench_fail($sformatf("read-back of a dropped state read is tag %h word %h", tag, word));
+    model.settle_access(performed);
+  end
+  poll_stopped(status);
+  stopped_after = clk_cycle - start_cycle;
+  if (write) begin
+    performed = !status[STATUS_ACCESS_DROPPED];
+    model.settle_access(performed);
+  end
+  if (!status[STATUS_RANGE_REFUSED] || !status[STATUS_STALE]) bench_fail($sformatf("status %h after a refused restart", status));
+
+  // Replay and stores
+  settle_restart(snapshot, packet, performed, 1'b1, stop_point);
+  read_state(202, word);
+endtask
+
+// Also run after start_stop_access, from its stopped engine, without a reset
+task automatic test_access_resume(bit from_reset);
+  race_access_e kinds [3];
+  bit           performed;
+  int           performed_count;
+  int           races;
+  int           restarts;
+  int           stop_point;
+  int           stop_low;
+  int           stop_high;
+  int           low;
+  int           high;
+  int           middle;
+  longint       stopped_after;
+  longint       plain_stop;
+  string        leads;
+  bit [127:0]   word;
+
+  if (from_reset) power_on();
+  configure_standard(40);
+  ready_pulse_period = 16;
+  start_engine();
+  wait_descriptors(8);
+
+  // The access meets the cycle in which the stop completes at one lead. A
+  // sweep that misses it is repeated with the hold one pulse later.
+  kinds = '{RACE_STATE_READ, RACE_STATE_WRITE, RACE_TABLE_WRITE};
+  foreach (kinds[k]) begin
+    phase($sformatf("%s after run = 0 and run = 1, desc_ready released 0 to 40 cycles ahead", race_name(kinds[k])));
+    performed_count = 0;
+    races           = 0;
+    stop_low        = restart_stop_limit;
+    stop_high       = 0;
+    leads           = "";
+    for (int pass = 0; pass < 3 && performed_count == 0; pass++) begin
+      for (int lead = 0; lead <= 40; lead++) begin
+        stop_restart_race(kinds[k], lead, 24 + 16 * pass, performed, stop_point);
+        races++;
+        if (stop_point < stop_low) stop_low = stop_point;
+        if (stop_point > stop_high) stop_high = stop_point;
+        if (performed) begin
+          performed_count++;
+          leads = {leads, $sformatf(" %0d", lead)};
+        end
+      end
+    end
+    $display("%0d races: performed at lead%s, the others dropped; stops behind %0d to %0d held descriptors", races, leads,
+             stop_low, stop_high);
+    if (performed_count == 0) bench_fail($sformatf("no %s met the stop", race_name(kinds[k])));
+  end
+
+  phase("refused start: stream 0 beyond 2^34 of the others");
+  ready_pulse_period = 0;
+  ready_mode         = READY_HIGH;
+  stop_engine();
+  word = model.state[0];
+  word[47:0] = earliest_active_time() + (48'd1 << 34) + 48'(random_range(0, 1 << 12));
+  write_state(0, word);
+  ring_idle(8);
+
+  // Latest second start that the refusal clears, which a restart's later
+  // report of stopped tells apart
+  phase("second start against the refusal");
+  refusal_restart_race(8, 0, 1'b0, performed, plain_stop);
+  low  = 8;
+  high = 400;
+  while (high - low > 1) begin
+    middle = (low + high) / 2;
+    refusal_restart_race(middle, 0, 1'b0, performed, stopped_after);
+    if (stopped_after < plain_stop + 300) low = middle;
+    else high = middle;
+  end
+  $display("latest second start cleared by the refusal %0d ring cycles after the first", low);
+
+  // Second starts across the refusal's drain
+  restarts        = 0;
+  performed_count = 0;
+  races           = 0;
+  for (int gap = low - 7; gap <= low + 3; gap++) begin
+    for (int shift = 0; shift < 5; shift++) begin
+      refusal_restart_race(gap, shift, shift % 2 == 1, performed, stopped_after);
+      races++;
+      if (stopped_after >= plain_stop + 300) restarts++;
+      if (performed) performed_count++;
+    end
+  end
+  $display("%0d second starts: %0d restarted the range pass; %0d accesses performed, %0d dropped", races, restarts,
+           performed_count, races - performed_count);
+  if (restarts == 0 || restarts == races) bench_fail("the second starts did not cross the refusal");
+  if (performed_count == 0 || performed_count == races) bench_fail("the accesses did not cross the stop after the refusal");
+
+  phase("resume traffic with the range restored");
+  word[47:0] = earliest_active_time() + 48'(random_range(0, 1 << 12));
+  write_state(0, word);
+  start_engine();
+  wait_descriptors(200);
+  stop_engine();
+  check_stores(8);
 endtask

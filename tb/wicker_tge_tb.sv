@@ -232,6 +232,10 @@ module wicker_tge_tb;
   longint          cadence_checks     = 0;
   longint          ring_words_checked = 0;
 
+  // Descriptors held for a replay
+  bit              descriptors_held   = 1'b0;
+  bit [103:0]      held_descriptors [$];
+
   // Window for the throughput figure
   longint          window_start       = -1;
   longint          window_length      = 0;
@@ -280,6 +284,10 @@ module wicker_tge_tb;
     descriptors++;
     if (window_start >= 0 && clk_cycle >= window_start && clk_cycle < window_start + window_length) window_count++;
     descriptor_stream.push_back(int'(data[103:94]));
+    if (descriptors_held) begin
+      held_descriptors.push_back(data);
+      return;
+    end
 
     if (!model.next_descriptor(expected)) begin
       bench_fail($sformatf("descriptor %0d (%s) where the model has no pop", descriptors, describe(unpack_descriptor(data))));
