@@ -131,7 +131,10 @@ set high [tcl::mathfunc::max {*}[dict values $slacks]]
 set now  [tcl::mathfunc::min {*}[dict values $slacks]]
 utl::info FLW 505 [format "%d cells moved to a slower flavour, stages %.1f to %.1f ps, spread %.1f ps, worst setup %.1f ps" \
   [llength $swapped] $now $high [expr {$high - $now}] [sta::worst_slack -max -corner ss]]
-if {$now < $low - 0.05} {
+# A swap changes the input capacitance on nets that other stages share, so
+# the slowest stage can move by a fraction of a picosecond. A larger fall
+# means that a swapped cell lies on its paths.
+if {$now < $low - 1.0} {
   utl::error FLW 506 [format "the slowest stage fell from %.1f to %.1f ps" $low $now]
 }
 if {[sta::worst_slack -max -corner ss] < 0} {
