@@ -269,6 +269,74 @@ proc mend_hold {round} {
   utl::info FLW 408 "$mended delay cells inserted at hold endpoints"
 }
 
+# repair_design judges slew on its own wire estimate, which falls short of
+# the extracted RC on long wires of the lower layers: R15's first ECO round
+# left seven load pins at 321 to 390 ps, on nets of 35 to 85 um that repair
+# had passed. Each net with a pin over the limit at any corner gets a buffer
+# halfway between its driver and those pins, which then hang on the buffer.
+# A pin that can't be placed on a net with a driving pin stops the stage.
+proc mend_slew {round} {
+  set over {}
+  foreach corner {ss tt ff} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $corner -max_count 1000000
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+      set iterm [$::block findITerm $name]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 420 "slew over the limit at $name, which is no instance pin"
+      }
+      set net [$iterm getNet]
+      set loads {}
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+      } else {
+        set loads [list $iterm]
+      }
+      foreach load $loads {
+        dict set over [$net getName] [string cat [[$load getInst] getName] / [[$load getMTerm] getName]] $load
+      }
+    }
+  }
+
+  set units [$::block getDbUnitsPerMicron]
+  set mended 0
+  dict for {name pins} $over {
+    set net [$::block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 421 "net $name has a pin over the slew limit and no driving instance pin"
+    }
+    lassign [$driver getAvgXY] -> x0 y0
+    set x 0.0
+    set y 0.0
+    dict for {pin load} $pins {
+      lassign [$load getAvgXY] -> x1 y1
+      set x [expr {$x + $x1}]
+      set y [expr {$y + $y1}]
+    }
+    set count [dict size $pins]
+    set x [expr {($x0 + $x / $count) / 2.0 / $units}]
+    set y [expr {($y0 + $y / $count) / 2.0 / $units}]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [get_pins [dict keys $pins]] \
+      -location [list $x $y] -buffer_name eco${round}_slew$mended -net_name eco${round}_slew_net$mended
+    utl::info FLW 422 [format "%s: %d pins over the slew limit, buffer eco%d_slew%d at %.1f %.1f um" \
+      $name $count $round $mended $x $y]
+    incr mended
+  }
+  utl::info FLW 423 "$mended slew buffers inserted"
+}
+
 # Hold cells are kept from setup repair, which would otherwise trade them
 # for faster buffers and leave hold to be repaired again: R10a
 # resized a ring hold chain's cell to BUFx4 for a crossing path, and hold
@@ -424,6 +492,7 @@ for {set round 0} {1} {incr round} {
   # both modes (R10a left its 12 pins over the limit).
   unset_case_analysis $scan_enable
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  mend_slew [expr {$round + 1}]
   set_case_analysis 0 $scan_enable
 
   keep_hold_cells 1

@@ -171,6 +171,7 @@ export ECO_HOLD_SETUP_MARGIN = 50
 # it after extraction though repair at global route had left 20% below.
 export ECO_SLEW_MARGIN       = 20
 export ECO_HOLD_CELL        = HB2xp67_ASAP7_75t_L
+export ECO_SLEW_BUFFER      = BUFx4f_ASAP7_75t_L
 export ECO_HOLD_SETUP_ROOM  = 60
 export ECO_FIXED_CELLS      = */SDF* */DFF* */ASYNC_DFF* */ICG*
 export ECO_CLOCK_BUFFERS    = BUF*
