@@ -225,7 +225,7 @@ endfunction
 // asynchronous reset whatever the initial state
 task automatic power_on(real hold_ns = 50.0);
   #(0.05);
-  rst_n      = 1'b0;
+  assert_core_reset();
   ring_rst_n = 1'b0;
   #(hold_ns);
   release_ring_reset();
