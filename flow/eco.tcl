@@ -272,10 +272,16 @@ proc mend_hold {round} {
 # repair_design judges slew on its own wire estimate, which falls short of
 # the extracted RC on long wires of the lower layers: R15's first ECO round
 # left seven load pins at 321 to 390 ps, on nets of 35 to 85 um that repair
-# had passed. Each net with a pin over the limit at any corner gets a buffer
-# halfway between its driver and those pins, which then hang on the buffer.
-# A pin that can't be placed on a net with a driving pin stops the stage.
+# had passed. Each net with a pin over the limit less repair's margin, at
+# any corner, gets a buffer halfway between its driver and those pins,
+# which then hang on the buffer. The margin allows for routing again, which
+# took one pin from under the margin to 321.5 ps. The limit is Liberty's
+# 320 ps, tightened for the search alone. The clock network stays as the
+# tree left it. A pin that is not on a net with a driving pin stops the
+# stage.
 proc mend_slew {round} {
+  set limit [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  set_max_transition $limit [current_design]
   set over {}
   foreach corner {ss tt ff} {
     sta::redirect_string_begin
@@ -284,6 +290,9 @@ proc mend_slew {round} {
     foreach line [split $text \n] {
       if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
       set iterm [$::block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set iterm [$::block findITerm [string map {[ \\[ ] \\]} $name]]
+      }
       if {$iterm eq "NULL"} {
         utl::error FLW 420 "slew over the limit at $name, which is no instance pin"
       }
@@ -303,11 +312,16 @@ proc mend_slew {round} {
       }
     }
   }
+  set_max_transition 320 [current_design]
 
   set units [$::block getDbUnitsPerMicron]
   set mended 0
   dict for {name pins} $over {
     set net [$::block findNet $name]
+    if {[$net isDoNotTouch]} {
+      utl::warn FLW 424 "$name is part of the clock network, [dict size $pins] pins near the slew limit left"
+      continue
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
