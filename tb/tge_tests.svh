@@ -1151,6 +1151,7 @@ task automatic test_start_race();
   int        middle;
   int        stopped_early;
   int        stopped_late;
+  int        polls;
 
   power_on();
   ready_mode = READY_HIGH;
@@ -1166,6 +1167,24 @@ task automatic test_start_race();
   read_status(status);
   if (status !== 32'h0000_0039) bench_fail($sformatf("status %h during the clear after a start, expected 00000039", status));
   wait_running();
+  wait_descriptors(300);
+  stop_engine();
+
+  // The clear after rst_n is the only one a start needs until a STATE_WRITE.
+  // The model leaves clearing open during a start, so the polls check it.
+  phase("start written after the heap cleared itself after rst_n");
+  reset_stopped_engine(0);
+  wait_core_settled();
+  write_control(1'b1);
+  polls = 0;
+  do begin
+    read_status(status);
+    if (polls == 0 && status !== 32'h0000_0029) bench_fail($sformatf("status %h early in a start after the clear, expected 00000029", status));
+    if (status[STATUS_CLEARING]) bench_fail($sformatf("status %h shows the heap clearing in a start after the clear after rst_n", status));
+    polls++;
+  end while (!status[STATUS_RUNNING] && polls < 400);
+  if (!status[STATUS_RUNNING]) bench_fail("engine never reported running");
+  model.confirm_running();
   wait_descriptors(300);
   stop_engine();
 
