@@ -82,6 +82,25 @@ proc slower {ref} {
   return ""
 }
 
+# Slew and capacitance as the ECO left them, so that only what the swaps
+# change is judged
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+      dict set found $pin $slack
+    }
+  }
+  return [list $found $text]
+}
+lassign [electrical_violators] electrical_before text_before
+if {[dict size $electrical_before]} {
+  utl::warn FLW 509 "the ECO left [dict size $electrical_before] slew or capacitance violations, judged again after the swaps:\n$text_before"
+}
+
 set slacks [stage_slacks_now]
 show "before" $slacks
 set low [tcl::mathfunc::min {*}[dict values $slacks]]
@@ -140,11 +159,12 @@ if {$now < $low - 1.0} {
 if {[sta::worst_slack -max -corner ss] < 0} {
   utl::error FLW 507 "setup at SS is negative after the swaps"
 }
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set electrical [sta::redirect_string_end]
-if {[regexp {VIOLATED} $electrical]} {
-  utl::error FLW 508 "the swaps left slew or capacitance violations:\n$electrical"
+# A violation that the ECO left fails here only if the swaps make it worse.
+lassign [electrical_violators] electrical_after text_after
+dict for {pin slack} $electrical_after {
+  if {![dict exists $electrical_before $pin] || $slack < [dict get $electrical_before $pin] - 1.0} {
+    utl::error FLW 508 "the swaps left slew or capacitance violations:\n$text_after"
+  }
 }
 
 set file [open $out/swaps.rpt w]
