@@ -14,8 +14,8 @@ delivered as one flat ASAP7 hard macro of 191.16 x 127.44 um (24,361 um2,
 3:2, long side east-west). It runs ``clk`` at 943 ps (SS, 0.63 V, 100 C) and
 the configuration ring on ``ring_clk`` at 100 MHz. The 544-bit through bus
 passes from the west edge to the east edge in exactly two ``clk`` cycles.
-Signals use M1 to M7, and M8 and M9 carry power only. Figures marked R13
-come from run R13 of the run records, release 1.2, built from an empty
+Signals use M1 to M7, and M8 and M9 carry power only. Figures marked R15
+come from run R15 of the run records, the candidate for release 1.2.1, built from an empty
 build folder by the flow as committed, which passes sign-off. The SRAM and
 register-file macros have a typical view only, so every figure that rests on
 their timing is an estimate, with the 10% derate that the constraints put on
@@ -57,24 +57,23 @@ their mean at SS, TT and FF, so the budgets hold for each bit.
 The clocks are listed below with their insertion delay, from the clock
 port to the register clock pins, and the mean arrival at the port
 registers, against which the port budgets are set. The insertion delays
-were measured on run R11, whose clock tree R13 keeps cell for cell, since
-its stages up to the ECO are equal to R11's and the recovery stage swaps
-only data-path cells. The port-register means are R13's. The Liberty views
-carry these delays.
+were measured on run R11 and have not been measured again on R15, whose
+tree was built anew for its netlist. The port-register means are R15's.
+The Liberty views carry the delays of their own layout.
 
 .. table:: Clocks
 
    ============  =======  ======  ============  ==================  ==================  =======================
    Clock         Period   Mode    Uncertainty   Insertion at SS     Insertion at FF     Port registers,
-                                  setup/hold    (R11)               (R11)               mean at SS/TT/FF (R13)
+                                  setup/hold    (R11)               (R11)               mean at SS/TT/FF (R15)
    ============  =======  ======  ============  ==================  ==================  =======================
-   ``clk``       943 ps   func    28 / 8 ps     244 to 497 ps       139 to 305 ps       366 / 271 / 217 ps
+   ``clk``       943 ps   func    28 / 8 ps     244 to 497 ps       139 to 305 ps       373 / 277 / 222 ps
    ``clk``       10 ns    shift   28 / 8 ps     as func             as func             as func
-   ``ring_clk``  10 ns    both    300 / 300 ps  147 to 182 ps       87 to 113 ps        148 / 110 / 89 ps
+   ``ring_clk``  10 ns    both    300 / 300 ps  147 to 182 ps       87 to 113 ps        148 / 110 / 88 ps
    ============  =======  ======  ============  ==================  ==================  =======================
 
-The port registers arrive within 23.8 ps of their mean at SS, 16.8 ps at TT
-and 13.1 ps at FF (R13), inside the 47.2 ps that the budgets assume.
+The port registers arrive within 26.6 ps of their mean at SS, 20.1 ps at TT
+and 16.4 ps at FF (R15), inside the 47.2 ps that the budgets assume.
 
 The clocks are asynchronous. Crossings between them are bounded to one
 ``clk`` period with the clock latency ignored, and carry no hold check.
@@ -106,6 +105,11 @@ domains. Either may come first, and they may overlap.
 ``rst_n`` the engine clears its register files in 128 cycles before it
 accepts a start.
 
+Inside the block, the assertion of ``ring_rst_n`` reaches every ``clk``
+endpoint within one ``clk`` period of the port (Wicker-TGE Specification,
+section 8.3), and that of ``rst_n`` every endpoint. Both resets are
+asynchronous at the port, so the top needs no timing of its own for them.
+
 5. Ring of engines
 ==================
 
@@ -130,9 +134,9 @@ section 4, gives the packet formats.
 1.6 um wide, nine of each rail in every 50 um. The IR analysis assumed bumps
 of each rail on a 50 um grid, the rails offset by 25 um in both directions,
 each bump a 16 um pad fed along the M9 strap under it (Wicker-TGE
-Specification, section 10.6). At the workload's power (66.1 mW at TT in R13,
-the macros' share an estimate) the block's own static drop is 2.52% on
-``VDD`` and 1.77% on ``VSS`` (R13),
+Specification, section 10.6). At the workload's power (66.0 mW at TT in R15,
+the macros' share an estimate) the block's own static drop is 2.51% on
+``VDD`` and 1.67% on ``VSS`` (R15),
 within the 3% per rail that the block was given. The top's drop adds to it.
 
 7. Scan
@@ -142,7 +146,7 @@ Full scan runs in 16 chains at 100 MHz with ``scan_en`` high, which also
 opens every clock gate. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``ring_clk``, each from ``scan_in[n]`` to ``scan_out[n]``. The scan flops
 have only an inverted output, and each chain inverts at every flop. Each
-``clk`` chain holds 655 or 656 flops and chain 15 holds 112 (R13). The
+``clk`` chain holds 655 or 656 flops and chain 15 holds 112 (R15). The
 stitching stage's chain report (``build/stitch/chains.rpt``) gives the length
 of each chain, and the tree stage's report (``build/cts/chains.rpt``) gives
 the same chains in their final order. The eight flops of the four reset
@@ -177,11 +181,13 @@ The top should keep these margins:
 * The macros' timing is typical-only and derated by 10%, and a signed-off
   view of them may move every macro path.
 * The ring's 300 ps uncertainty applies on both sides of each hop.
-* Inside the block, hold is met by +9.3 ps at FF at the least (R13, the
-  heap's ``g_level[4]`` path register into a register file address of
-  level 6), setup by +16.5 ps at SS (ring word into the crossing), and the
-  worst data slew is 288 ps against 320. The views of release 1.0 (R9)
+* Inside the block, hold is met by +8.9 ps at FF at the least (R15, a
+  write-data pin of level 6's register file), setup by +25.3 ps at SS (a
+  heap level-6 register), and the worst data slew is 384.7 ps against 320,
+  at one pin that is open in R15. The views of release 1.0 (R9)
   were not signed off: 33 paths missed hold by up to 14.5 ps at FF and 44
   pins exceeded 320 ps of slew. Release 1.1 (R10) passed sign-off but its
-  layout could not be built again from its checkout. Views for a chip come
-  from release 1.2 (R13), which ``make`` rebuilds from the repository.
+  layout could not be built again from its checkout. No signed-off view
+  has the access hold yet. The views of R15, the candidate for release
+  1.2.1, miss the slew limit at that one pin, and release 1.2 (R13) lets a
+  ring access meet the resuming engine.

@@ -228,6 +228,16 @@ at FF. The DRC count is the sum of the kit deck's findings on the GDS.
      - 
      - 
      - r14_change_a.rst
+   * - R15
+     - bd96ce3
+     - Release 1.2.1 candidate: the access hold and ring reset bound, every stage from an empty folder (ECO stage at f450f48, recovery stage at 659f937), GDS and sign-off, SIGNOFF OPEN (one pin over the slew limit at SS and TT)
+     - +25.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,344
+     - r15_release.rst
 
 The placement picture in ``layout_placed.png`` is made from the R5 database
 by ``make picture`` (flow/picture.py), with cells coloured by unit: heap red,
@@ -236,5 +246,5 @@ crossing brown, control pink, unnamed logic grey and macros dark grey.
 
 The pictures ``layout_final.png`` (every cell coloured by unit, or by the
 kind of cell that the layout flow adds, with a legend) and
-``layout_routed.png`` (the GDS with its metal layers) are made from the R13
+``layout_routed.png`` (the GDS with its metal layers) are made from the R15
 layout by ``make picture``.

@@ -9,7 +9,7 @@ passes through it west to east in exactly two flop stages. It is one flat
 ASAP7 hard macro, `wicker_tge`, closed at 943 ps (SS, 0.63 V, 100 C), with
 seven SRAM macros and a configuration ring on its own clock.
 
-![Final layout of run R13, cells coloured by unit](runs/layout_final.png)
+![Final layout of run R15, cells coloured by unit](runs/layout_final.png)
 
 The routed layout from its GDS is in [runs/layout_routed.png](runs/layout_routed.png).
 
@@ -21,84 +21,94 @@ table in [runs/runs.rst](runs/runs.rst).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained | 530.0 M descriptors/s | 530.2 (bench run `workload`) | R13 |
-| Through-bus latency | exactly 2 cycles | 2 for all 544 bits, traced in the final netlist | R13 |
-| Pop to reinsertion | at most 15 cycles | 12, register depth in the final netlist | R13 |
-| Setup, func, SS/TT/FF | no violation at 943 ps | +16.5 / +172.6 / +222.9 ps WNS | R13 |
-| Hold, SS/TT/FF | no violation | +19.7 / +13.8 / +9.3 ps WNS, both modes | R13 |
-| Shift mode, 100 MHz | no violation | setup +16.5 / +322.3 / +475.3 ps at SS/TT/FF; hold as in func | R13 |
-| Port skew | within 5% of the period (47.2 ps) | 23.8 / 16.8 / 13.1 ps at SS/TT/FF, no port register over | R13 |
-| Clock-pin slew | 60 ps | 27.2 ps worst (TT), met at every corner | R13 |
-| Data slew | Liberty's 320 ps | 0 pins over at every corner, worst 288 ps (SS) | R13 |
-| Cells | about 50,000 placed | 66,292 placed cells by sign-off (65,958 without ties, 4,733 of them hold cells), 7 macros; 51,081 logic cells | R13 |
-| SLVT share | at most 32% | 15.0% (9,919 of 65,958 cells) | R13 |
-| Register fanout | at most 24 loads | 16 at most, 0 registers over | R13 |
-| Event-pipeline stage balance | within 95 ps | 84.0 ps (s4 +58.5 ps to s11 +142.5 ps) | R13 |
-| Outline | 3:2, long side east-west, 54% | core 184.68 x 123.12 um, die 191.16 x 127.44 um (24,361 um2), both 3:2 | R13 |
-| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | R13 |
-| Static IR drop | 3% per rail | VDD 2.52% (17.6 mV), VSS 1.77% (12.4 mV), at 66.1 mW | R13 |
-| Routing, DRC, LVS | no rule broken | 0 routing markers, 0 DRC markers judged (52 of 260 windows), LVS passes | R13 |
-| RTL against netlist | every register | every register and macro input proved | R13 |
-| Coverage | 90% of lines and branches | 100% | R13, CI |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | R13, CI |
-| Planted faults | each caught | 14 of 14 caught by their bench runs | R13 |
-| Ring hold cells (plan, DR-9) | about 1,000 | **1,321 on ring_clk paths, own check limit 1,100 (missed by three attempts)** | R13 |
-| Build from an empty folder | `make` rebuilds every result | every stage database of R13 equal to R11's (also built from an empty folder) through the ECO stage and to R12's after it; fingerprints of all 16 stages equal to R12's | R13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks pass); with `--release`: SIGNOFF PASS (30 checks pass, the record check 16 of 16) | R13 |
+| Throughput, sustained | 530.0 M descriptors/s | 530.2 (bench run `workload`) | R15 |
+| Through-bus latency | exactly 2 cycles | 2 for all 544 bits, traced in the final netlist | R15 |
+| Pop to reinsertion | at most 15 cycles | 12, register depth in the final netlist | R15 |
+| Setup, func, SS/TT/FF | no violation at 943 ps | +25.3 / +173.4 / +224.1 ps WNS | R15 |
+| Hold, SS/TT/FF | no violation | +27.1 / +21.2 / +8.9 ps WNS, both modes | R15 |
+| ring_rst_n to the clk side | one clk period (Wicker-TGE Specification, 8.3) | +874.6 / +892.7 / +902.7 ps of recovery slack at SS/TT/FF against 943 ps, both modes | R15 |
+| Shift mode, 100 MHz | no violation | setup +27.1 / +294.0 / +422.9 ps at SS/TT/FF, hold as in func | R15 |
+| Port skew | within 5% of the period (47.2 ps) | 26.6 / 20.1 / 16.4 ps at SS/TT/FF, no port register over | R15 |
+| Clock-pin slew | 60 ps | 26.5 ps worst (TT), met at every corner | R15 |
+| Data slew | Liberty's 320 ps | **1 pin over at SS (384.7 ps) and TT (339.6 ps), in both modes, the input of an ECO slew buffer; 318.8 ps at FF (open)** | R15 |
+| Cells | about 50,000 placed | 66,380 placed cells by sign-off (66,046 without ties, 5,166 of them hold cells), 7 macros, and 51,001 logic cells | R15 |
+| SLVT share | at most 32% | 15.6% (10,326 of 66,046 cells) | R15 |
+| Register fanout | at most 24 loads | 18 at most, 0 registers over | R15 |
+| Event-pipeline stage balance | within 95 ps | 92.8 ps (s13 +30.1 ps to s2 +122.9 ps) | R15 |
+| Outline | 3:2, long side east-west, 54% | core 184.68 x 123.12 um, die 191.16 x 127.44 um (24,361 um2), both 3:2 | R15 |
+| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | R15 |
+| Static IR drop | 3% per rail | VDD 2.51% (17.6 mV), VSS 1.67% (11.7 mV), at 66.0 mW | R15 |
+| Routing, DRC, LVS | no rule broken | 0 routing markers, 0 DRC markers judged (52 of 260 windows), LVS passes | R15 |
+| RTL against netlist | every register | every register and macro input proved | R15 |
+| Coverage | 90% of lines and branches | 100% | R15, CI |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | R15, CI |
+| Planted faults | each caught | 14 of 14 caught by their bench runs | R15 |
+| Ring hold cells (plan, DR-9) | about 1,000 | **1,328 on ring_clk paths, own check limit 1,100 (missed by three attempts)** | R15 |
+| Build from an empty folder | `make` rebuilds every result | R15 built every stage from an empty folder. R13 and R11, two builds of one commit from empty folders, wrote equal databases through the ECO stage | R15, R13 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN (28 checks pass, open: electrical, the one slew pin); not signed off. `--release` was not run** | R15 |
 
 ## Status
 
-Release 1.2 is run R13 (runs/r13_release.rst): a clean clone at commit
-ddf834c, build folder empty, `make gds views` ran every stage from
-synthesis to the views, including the recovery stage, and `make signoff`
-gave SIGNOFF PASS with 29 checks passed. Every own check passes but the
-ring hold-cell budget. The RTL changed after the freeze by the two changes
-listed in the Wicker-TGE Specification, section 13, each with the report
-that called for it.
+Run R15 (runs/r15_release.rst) is the candidate for release 1.2.1: a clean
+clone, build folder empty, `make gds views` from synthesis to the views,
+and `make signoff`, which gave SIGNOFF OPEN (28 checks passed, open:
+electrical). One pin is over the data slew limit at SS and TT, so R15 is
+not signed off, and the candidate is tagged v1.2.1-rc1. It mends three
+faults of release 1.2:
 
-Release 1.1 (run R10) could not be rebuilt from its checkout. Its layout
-was made on a build folder copied from R9's, and synthesis did not repeat
-from run to run: two clean builds of one commit and R9 wrote three
-different netlists, the two with equal cell counts by type, since Yosys's
-splitnets orders the wires it makes by their addresses and ABC then maps
-different logic. `make signoff` from an empty folder at release 1.1's
-commit therefore made another layout, whose ECO stage stopped with a crash
-(signal 11) in its leftover-hold pass, which read path ends that the next
-timing search had freed. Synthesis now sorts its design after splitnets,
-flop mapping and ABC, every tool runs with address-space randomization
-off, and the leftover-hold pass reads its endpoints out before the next
-search (commit 3c464de). R11 and R13, both built from empty folders, wrote
-equal databases through the ECO stage, and R13's recovery and final
-stages equal R12's (the recovery stage run on R11's ECO database). `make
-signoff` writes every stage's fingerprint to build/fingerprints.txt.
+* A ring access taken in the last stopped cycle before a pending start met
+  the first pop on the state macro, so that a descriptor could carry the
+  accessed stream's time and sequence number. A performed access now holds
+  the engine stopped until it has completed, and a state write marks the
+  queue stale before the start goes on (Interface Specification, sections
+  4.3 and 4.5). The bench run `start_stop_access` also runs
+  `access_resume`, which sweeps the access over the stop's completion and
+  fails on release 1.2's RTL.
+* The assertion of `ring_rst_n` is bounded at one `clk` period to every
+  `clk` endpoint in both modes, where it had 10 ns, so that the word
+  strobe closes before `clk` can take a word that the ring side's
+  assertion may have torn (Wicker-TGE Specification, section 8.3).
+* The read-back crossing's written reason, in the SDC files and the
+  sign-off configurations, now gives the protection that also holds for
+  STATUS_READ.
 
-The stage spread is closed by the recovery stage after the ECO (commit
-de719c4), which moves the cells that only the fastest event stages use to
-slower threshold flavours: 84.0 ps (s4 +58.5 to s11 +142.5 ps) against 95
-ps, where R11 without it read 230.3 ps.
+The documents were corrected where they were false or left a case open
+(Interface Specification 4.2 to 5.2 and 7.2 to 7.3, Wicker-TGE
+Specification 7.3, 8.2, 8.3, 9 and 10.4, Integration Notes 7).
+
+Two flow stages were mended on the way, since the new netlist met cases
+that release 1.2's did not: the ECO stage now buffers the pins that stay
+near the slew limit on the extracted RC, which `repair_design` passes on its
+own wire estimate, and the recovery stage allows the slowest event stage to
+move by up to 1 ps through shared nets.
+
+Every own check on R15 passes but the ring hold cells: stage balance 92.8
+ps against 95, scan shift through 16 chains, four-state, latency, fanout,
+SLVT share and outline, each also failing on its broken inputs.
 
 Open:
 
-* The ring hold-cell budget of the plan (1,321 cells on ring_clk paths
-  against the own check's 1,100), missed by three attempts and listed in
-  signoff/pending with its cause.
-* Change A (status bits 11 and 23:16, gap saturation) as a functional ECO
-  on release 1.2, below.
+* The data slew of one pin, the input of an ECO slew buffer that
+  legalization placed 14 um from the midpoint of its net (384.7 ps at SS,
+  339.6 ps at TT), in signoff/pending with its cause and the next step.
+* The ring hold-cell budget of the plan (1,328 cells on ring_clk
+  paths against the own check's 1,100), missed by three attempts and
+  listed in signoff/pending with its cause.
+* Change A (status bits 11 and 23:16, gap saturation), below.
 
-Closed since R9: hold and data slew, by the ECO round on the routed
-layout, which repairs on the extracted layout at SS, TT and FF and routes
-every net again on the routing stage's guide unless repair changed it.
-Closed since R8: setup and port skew. Closed since R7: IR drop, the
-routing-rule, DRC and LVS misses, the sign-off RTL comparison, clock-pin
-slew, the event write-back setup path and the estimate against extraction
-at global route.
+Release 1.1 (run R10) could not be rebuilt from its checkout, since
+synthesis did not repeat from run to run. Synthesis now sorts its design
+after splitnets, flop mapping and ABC (commit 3c464de), and R11 and R13,
+both built from empty folders, wrote equal databases through the ECO
+stage. `make signoff` writes every stage's fingerprint to
+build/fingerprints.txt.
 
 ## Change A
 
 Change A reports a saturated gap in the status word (bit 11
-`gap_saturated`, bits 23:16 `saturated_stream`), as a functional ECO on
-release 1.2's routed database before fill. The release's RTL and scripts
-stay as they are. The change is a patch (eco/change_a.patch: RTL, reference
+`gap_saturated`, bits 23:16 `saturated_stream`), as a functional ECO on the
+release's routed database before fill. The release's RTL and scripts stay
+as they are. The change is a patch (eco/change_a.patch: RTL, reference
 model, testbench, ring unit bench and the Interface Specification and
 Wicker-TGE Specification text) that make applies to a copy in
 build/change_a/src, and the ECO's stages are in eco/ (doc/change_a.rst).
@@ -106,46 +116,51 @@ It has its own sign-off configuration, signoff/wicker_tge_change_a.toml,
 with the same locked limits and a [frozen] table against the release
 database before fill.
 
-Done and run (run R14, runs/r14_change_a.rst):
+The patch applies to release 1.2.1's sources, so the patched copy has the
+access hold. On it the bench passes 12 of 12 runs (530.2 M/s), coverage
+100% of lines and branches, mutants 26 of 30 and 19 of 20, and the unit
+benches, with the sign-off command's checks, and CI runs them on every
+landing. Its section 5.6 gives the exact counts from the register stages:
+a count reaches the status word one `clk` cycle after the event leaves
+stage 11, and a read or a clear whose word arrives up to one `ring_clk`
+cycle before the descriptor appears may also see it.
 
-* The patched copy passes the bench (12 runs, 530.2 M/s), coverage (100%
-  of lines and branches) and mutants (26 of 30, 19 of 20) with the sign-off
-  command's design, bench, coverage and mutants checks, and the ring unit
-  bench pins the rule that a count wins over a clear in the same cycle.
-  CI runs them on every landing.
-* On release 1.2's database before fill (the recovery stage's output,
-  equal in R12 and R13): synthesis of the patched copy with the release's
-  script, the register comparison (18 new registers, 9 read-back registers
-  whose next state changed, nothing else), insertion (18 flops and 125 cone
-  gates, the new flops on clk chains 11 and 12, 31 release cells left
-  without a load removed), and the ECO's own timing step (26 hold cells,
-  new paths at SS +601.2 ps setup, at FF +14.8 ps hold). The frozen check
-  on that database changes nothing but the listed cells (cells added 169,
-  removed 31, moved 0, resized 0).
-
-Open: the ECO's detailed routing has not finished. Its first run reached
-90% of the router's first pass with 23 GB and was stopped by the kernel's
-out-of-memory killer beside R13's sign-off run (the run was set to be the
-one stopped). Fill, views, GDS, the ECO's sign-off with its frozen and
-goal checks, the own checks on the ECO layout and release 1.3 follow it.
-`make signoff` still signs off the release alone; `make signoff-change-a`
-runs the ECO's part. The ECO's routing step repeats the release ECO
-stage's handling of DRT-1231 (eco/route.tcl and flow/eco.tcl), a known
-duplication kept because the release's scripts stay as they are.
+The ECO's stages ran at commit 9f09f19 on release 1.2's database before
+fill (run R14, runs/r14_change_a.rst) as far as the timing step: 169 cells
+added, 31 removed, none moved or resized. Its detailed routing did not
+finish (stopped for memory), and the stages have not been run on release
+1.2.1's database, whose netlist names differ, so the 31 removed cells that
+the ECO's [frozen] table excepts are release 1.2's. Fill, views, the ECO's
+sign-off and release 1.3 are open. `make signoff` signs off the release
+alone, and `make signoff-change-a` runs the ECO's part. The ECO's routing
+step repeats the release ECO stage's handling of DRT-1231 (eco/route.tcl
+and flow/eco.tcl), a known duplication kept because the release's scripts
+stay as they are.
 
 ## Releases
 
-Release 1.2 (tag v1.2) is the layout of run R13, the one to hand over:
+Release 1.2.1 has no signed-off layout yet. Its candidate, run R15 (tag
+v1.2.1-rc1), was built by `make` from an empty folder with the access hold
+and the ring reset bound, and its views come from `make views` in R15's
+build (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
+each mode), with the Integration Notes and the stage slack table in doc/.
+The sign-off command gave SIGNOFF OPEN for the one slew pin, and was not
+run with `--release`. Release 1.2 remains the last signed-off layout, but
+its RTL lets an access meet the resuming engine and its constraints bound
+`ring_rst_n` at 10 ns, so it should not be integrated. The scripts of the
+Change A ECO stay in eco/, outside `make all` and outside CI's flow steps,
+and ran at commit 9f09f19 on release 1.2.
+
+Release 1.2 (tag v1.2) is the layout of run R13:
 built by `make` from an empty folder at commit ddf834c and signed off with
 SIGNOFF PASS. Its views come from `make views` in R13's build (GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode), with
-the Integration Notes and the stage slack table in doc/. The sign-off
+the Integration Notes and the stage slack table of that time. The sign-off
 command with `--release`, run in R13's clone at commit 9a38fef (which
 carries runs/signoff.csv from R13), gave SIGNOFF PASS (30 checks
 passed, the record check 16 of 16); at that commit
-`make all` in the clone found every stage up to date. Integration keeps
-the margins of the Integration Notes, section 8. Release 1.2 replaces
-release 1.1 as the layout to hand over.
+`make all` in the clone found every stage up to date. Release 1.2
+replaced release 1.1.
 
 Run R11 (tag v1.2-rc1) was the candidate for release 1.2: built from an
 empty folder and signed off, but without the recovery stage, so its stage
@@ -185,7 +200,7 @@ SIGNOFF FAIL with it.
     make change-a         # Change A: patched copy, its synthesis and the ECO on the release database, views and GDS
     make signoff-change-a # the sign-off command on Change A's configuration and the own checks on its layout
     make fingerprints     # every stage's fingerprint in build/fingerprints.txt, to compare two builds
-    make stage-table RUN=R13  # doc/stage_slack.rst from the layout that make signoff timed
+    make stage-table RUN=R15  # doc/stage_slack.rst from the layout that make signoff timed
     make picture          # runs/layout_final.png and runs/layout_routed.png from the final layout
     make ci               # the test command that .ci/run calls (tests/ci.sh)
     tests/units.sh        # unit benches and the chained-ring bench
