@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r15_release.rst : run R15, release 1.2.1 with the access hold
+.. r15_release.rst : run R15, candidate for release 1.2.1
 .. ===========================================================================
 
-==============================================
-R15 Release 1.2.1, Access Hold and Reset Bound
-==============================================
+======================================================
+R15 Candidate for Release 1.2.1, Access Hold and Reset
+======================================================
 
 Release 1.2 let a ring access meet the resuming engine on the state macro,
 and its constraints bounded the assertion of ``ring_rst_n`` at 10 ns where
@@ -52,7 +52,8 @@ commit bd96ce3.
 
 * The recovery stage stopped because the slowest event stage (s13) fell
   from 28.5 to 28.3 ps while the swaps on s10 to s12 took the spread from
-  188.9 to 89.6 ps. No swapped cell lies on s13's paths. The fall comes
+  188.9 to 89.6 ps. A cell is swapped only where its own worst slack lies at
+  least 90 ps above s13's, so none is on s13's worst path. The fall comes
   from input capacitance on shared nets, and the stage now allows 1 ps
   (commit b49c1a1).
 * The recovery stage then stopped on slew. The ECO round had left 7, 6 and
