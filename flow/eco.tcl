@@ -279,6 +279,63 @@ proc mend_hold {round} {
 # 320 ps, tightened for the search alone. The clock network stays as the
 # tree left it. A pin that is not on a net with a driving pin stops the
 # stage.
+#
+# A midpoint on a macro or its halo has no row. In R15 four of the seven
+# midpoints lay on the state macro, and legalization moved each buffer to
+# the macro's west side, so that the BUFx2 east of it drove 35 um of wire
+# to its buffer (384.7 ps at SS). Such a net gets a buffer where the line
+# from driver to pins enters the halo and one where it leaves it, so that
+# the wire over the macro has a mend buffer at its head, and each buffer
+# that would stand within ECO_SLEW_SPAN of the driver or of the pins is
+# left out.
+proc macro_boxes {} {
+  set units [$::block getDbUnitsPerMicron]
+  set halo $::env(MACRO_HALO)
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list \
+      [expr {[$box xMin] / double($units) - $halo}] [expr {[$box yMin] / double($units) - $halo}] \
+      [expr {[$box xMax] / double($units) + $halo}] [expr {[$box yMax] / double($units) + $halo}]]
+  }
+  return $boxes
+}
+
+# Buffer locations from driver (x0 y0) to pins (x1 y1), in um, nearest the
+# driver first.
+proc slew_buffer_points {x0 y0 x1 y1} {
+  set xm [expr {($x0 + $x1) / 2.0}]
+  set ym [expr {($y0 + $y1) / 2.0}]
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$xm <= $bx0 || $xm >= $bx1 || $ym <= $by0 || $ym >= $by1} continue
+    # The line's parameters where it enters and leaves the box
+    set enter 0.0
+    set leave 1.0
+    foreach p [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] q0 [list $x0 $y0] lo [list $bx0 $by0] hi [list $bx1 $by1] {
+      if {abs($p) < 1e-9} continue
+      set ta [expr {($lo - $q0) / $p}]
+      set tb [expr {($hi - $q0) / $p}]
+      if {$ta > $tb} {
+        lassign [list $ta $tb] tb ta
+      }
+      set enter [expr {max($enter, $ta)}]
+      set leave [expr {min($leave, $tb)}]
+    }
+    set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+    set points {}
+    foreach t [list $enter $leave] {
+      if {$t * $length < $::env(ECO_SLEW_SPAN) || (1.0 - $t) * $length < $::env(ECO_SLEW_SPAN)} continue
+      lappend points [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]]
+    }
+    if {[llength $points]} {
+      return $points
+    }
+  }
+  return [list [list $xm $ym]]
+}
+
 proc mend_slew {round} {
   set limit [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
   set_max_transition $limit [current_design]
@@ -340,13 +397,31 @@ proc mend_slew {round} {
       set y [expr {$y + $y1}]
     }
     set count [dict size $pins]
-    set x [expr {($x0 + $x / $count) / 2.0 / $units}]
-    set y [expr {($y0 + $y / $count) / 2.0 / $units}]
-    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [get_pins [dict keys $pins]] \
-      -location [list $x $y] -buffer_name eco${round}_slew$mended -net_name eco${round}_slew_net$mended
-    utl::info FLW 422 [format "%s: %d pins over the slew limit, buffer eco%d_slew%d at %.1f %.1f um" \
-      $name $count $round $mended $x $y]
-    incr mended
+    set points [slew_buffer_points [expr {$x0 / double($units)}] [expr {$y0 / double($units)}] \
+      [expr {$x / $count / $units}] [expr {$y / $count / $units}]]
+    # The buffer nearest the pins is inserted first, and each one nearer the
+    # driver then takes the input of the one before it.
+    # Pins are found by their database names, since get_pins would read
+    # the escaped brackets of a bus register's name as a pattern.
+    set loads {}
+    foreach pin [dict keys $pins] {
+      set found [sta::find_pin $pin]
+      if {$found eq "NULL"} {
+        utl::error FLW 426 "load pin $pin of net $name is not in the timing graph"
+      }
+      lappend loads $found
+    }
+    foreach point [lreverse $points] {
+      set buffer [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads \
+        -location $point -buffer_name eco${round}_slew$mended -net_name eco${round}_slew_net$mended]
+      if {$buffer eq "NULL"} {
+        utl::error FLW 427 "no buffer inserted on net $name"
+      }
+      utl::info FLW 422 [format "%s: %d pins over the slew limit, buffer %s at %.1f %.1f um" \
+        $name $count [get_full_name $buffer] {*}$point]
+      set loads [get_pins -of_objects $buffer -filter "direction == input"]
+      incr mended
+    }
   }
   utl::info FLW 423 "$mended slew buffers inserted"
 }
@@ -456,9 +531,52 @@ proc merge_guides {old_path new_path changed out_path} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+# Repair on the extracted parasitics of the round before; the cells and
+# nets that it adds carry the new round's number.
+proc repair_round {round} {
+  # The global router can't run incrementally through the repair: it stops
+  # repair_timing with GRT-0703, even with the routing stage's guides read
+  # in (R9, and a trial on R9's routed database).
+  #
+  # The scan-enable tree is a constant under the func mode's case analysis,
+  # and repair_design skips it then, while sign-off judges its slew in
+  # both modes (R10a left its 12 pins over the limit).
+  unset_case_analysis $::scan_enable
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  mend_slew $round
+  set_case_analysis 0 $::scan_enable
+
+  keep_hold_cells 1
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  keep_hold_cells 0
+
+  # scan_en is released for hold, so that shift paths are repaired too.
+  # Hold repair left a crossing path 11 ps short of setup in R10a's
+  # round, though it was told to leave 50 ps, so setup is repaired again
+  # afterwards with the hold cells kept.
+  unset_case_analysis $::scan_enable
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  set_case_analysis 0 $::scan_enable
+
+  keep_hold_cells 1
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  keep_hold_cells 0
+
+  unset_case_analysis $::scan_enable
+  mend_hold $round
+  set_case_analysis 0 $::scan_enable
+}
+
+# ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 set scan_enable [get_ports $::env(SCAN_ENABLE_PORT)]
+set macro_boxes [macro_boxes]
 set table {}
 set violations {0}
 set taken 0
@@ -472,65 +590,50 @@ for {set round 0} {1} {incr round} {
   utl::info FLW 413 [format "round %d: setup %.1f ps, hold %.1f %.1f %.1f ps, slew %d %d %d, shift hold %.1f %.1f %.1f ps" \
     $round {*}[lindex $row 0] {*}[lrange $row 3 5] {*}[lrange $row 7 9] {*}[lrange $shift 3 5]]
 
-  # A round is taken when its routing is clean and its worst slack, setup
-  # at SS or hold at any corner in either mode, is better than the round
-  # taken before it.
+  # A repair round is taken when its routing is clean and its worst slack,
+  # setup at SS or hold at any corner in either mode, is better than the
+  # round taken before it. A slew pass is taken when its routing is clean,
+  # it leaves fewer pins over the slew limit than the round taken before it
+  # and it brings no new miss of setup or hold.
   set worst [tcl::mathfunc::min [lindex $row 0] {*}[lrange $row 3 5] {*}[lrange $shift 3 5]]
+  set slew [expr {[lindex $row 7] + [lindex $row 8] + [lindex $row 9]}]
   if {$round == 0} {
     set best $worst
-  } elseif {[lindex $violations $round] == 0 && $worst > $best} {
+    set best_slew $slew
+  } elseif {[lindex $violations $round] == 0 && ($round > $rounds
+              ? $slew < $best_slew && $worst >= min($best, 0.0) : $worst > $best)} {
     set taken $round
     set best $worst
+    set best_slew $slew
   } else {
-    utl::warn FLW 417 [format "round %d (worst slack %.1f ps, %d routing markers) is not taken" \
-      $round $worst [lindex $violations $round]]
+    utl::warn FLW 417 [format "round %d (worst slack %.1f ps, %d pins over the slew limit, %d routing markers) is not taken" \
+      $round $worst $slew [lindex $violations $round]]
   }
 
-  set clean [expr {[lindex $row 0] >= 0 && [lindex $row 3] >= 0 && [lindex $row 4] >= 0 && [lindex $row 5] >= 0
-                   && [lindex $row 7] == 0 && [lindex $row 8] == 0 && [lindex $row 9] == 0
-                   && [lindex $shift 3] >= 0 && [lindex $shift 4] >= 0 && [lindex $shift 5] >= 0}]
-  if {$round == $rounds || $clean} {
+  set timed [expr {$worst >= 0}]
+  if {$timed && $slew == 0} {
     break
   }
 
-  # Repair on extracted parasitics
-  # The global router can't run incrementally through the repair: it stops
-  # repair_timing with GRT-0703, even with the routing stage's guides read
-  # in (R9, and a trial on R9's routed database).
+  # After the repair rounds, slew passes follow while the round just taken
+  # meets setup and hold and only slew is left. A pass mends slew alone and
+  # routes only the nets that it changes, on the database that it starts
+  # from, so that the wires that the round before met timing with stay.
+  set slew_pass [expr {$round >= $rounds}]
+  if {$slew_pass && ($taken != $round || !$timed || $round >= $rounds + $::env(ECO_SLEW_PASSES))} {
+    break
+  }
+
   set cells_before [cell_snapshot]
   set nets_before  [net_snapshot]
   remove_fillers
-
-  # The scan-enable tree is a constant under the func mode's case analysis,
-  # and repair_design skips it then, while sign-off judges its slew in
-  # both modes (R10a left its 12 pins over the limit).
-  unset_case_analysis $scan_enable
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-  mend_slew [expr {$round + 1}]
-  set_case_analysis 0 $scan_enable
-
-  keep_hold_cells 1
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-  keep_hold_cells 0
-
-  # scan_en is released for hold, so that shift paths are repaired too.
-  # Hold repair left a crossing path 11 ps short of setup in R10a's
-  # round, though it was told to leave 50 ps, so setup is repaired again
-  # afterwards with the hold cells kept.
-  unset_case_analysis $scan_enable
-  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
-    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-  set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-  set_case_analysis 0 $scan_enable
-
-  keep_hold_cells 1
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-  keep_hold_cells 0
-
-  unset_case_analysis $scan_enable
-  mend_hold [expr {$round + 1}]
-  set_case_analysis 0 $scan_enable
+  if {$slew_pass} {
+    unset_case_analysis $scan_enable
+    mend_slew [expr {$round + 1}]
+    set_case_analysis 0 $scan_enable
+  } else {
+    repair_round [expr {$round + 1}]
+  }
 
   # Only new and resized cells move.
   set locked {}
@@ -550,11 +653,12 @@ for {set round 0} {1} {incr round} {
   # Routing again
   # The router's incremental pass stopped on pins of untouched nets without
   # access points (DRT-1231, R8a and R8d), and a layout routed again from a
-  # new global route lost 70.7 ps of setup (R9). Every wire is therefore
-  # removed and the whole layout routed again, each net on a guide: the
-  # guide of the round before where the net and its cells are unchanged, a
-  # new global route's where repair changed its pins or moved or resized one
-  # of its cells.
+  # new global route lost 70.7 ps of setup (R9). After a repair round every
+  # wire is therefore removed and the whole layout routed again, each net
+  # on a guide: the guide of the round before where the net and its cells
+  # are unchanged, a new global route's where repair changed its pins or
+  # moved or resized one of its cells. After a slew pass only the changed
+  # nets lose their wires, and route{} takes DRT-1231 as it comes.
   set changed {}
   dict for {name pins} [net_snapshot] {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
@@ -584,7 +688,7 @@ for {set round 0} {1} {incr round} {
   set unguided {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL" && (!$slew_pass || [dict exists $changed [$net getName]])} {
       odb::dbWire_destroy [$net getWire]
     }
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
@@ -594,7 +698,11 @@ for {set round 0} {1} {incr round} {
   if {[llength $unguided]} {
     utl::error FLW 418 "[llength $unguided] nets have no guide: [lrange $unguided 0 9]"
   }
-  utl::info FLW 414 "round $next: [dict size $changed] nets changed and take new guides, $kept keep theirs, every net routed again"
+  if {$slew_pass} {
+    utl::info FLW 425 "round $next, a slew pass: [dict size $changed] nets changed, take new guides and are routed again, $kept keep theirs and their wires"
+  } else {
+    utl::info FLW 414 "round $next: [dict size $changed] nets changed and take new guides, $kept keep theirs, every net routed again"
+  }
 
   route
   global_connect
@@ -617,6 +725,9 @@ foreach row $table count $violations {
   lassign $row round setup tns setup_ends hold_ss hold_tt hold_ff hold_ends slew_ss slew_tt slew_ff shift_ss shift_tt shift_ff
   puts $report [format "%-6d %9.1f %10.1f %6d   %8.1f %8.1f %8.1f %6d   %5d %5d %5d   %8.1f %8.1f %8.1f   %7d" \
     $round $setup $tns $setup_ends $hold_ss $hold_tt $hold_ff $hold_ends $slew_ss $slew_tt $slew_ff $shift_ss $shift_tt $shift_ff $count]
+}
+if {$rounds < [llength $table] - 1} {
+  puts $report "rounds 1 to $rounds repair, later rounds are slew passes"
 }
 puts $report "taken: round $taken"
 close $report
