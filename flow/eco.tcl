@@ -617,8 +617,10 @@ for {set round 0} {1} {incr round} {
 
   # After the repair rounds, slew passes follow while the round just taken
   # meets setup and hold and only slew is left. A pass mends slew alone and
-  # routes only the nets that it changes, on the database that it starts
-  # from, so that the wires that the round before met timing with stay.
+  # is routed as a round is. On R15's routed database a pass that kept the
+  # wires of unchanged nets left 269 routing markers after two of the
+  # router's iterations (M1 and M2 spacing, which the iterations did not
+  # lower) and stopped on DRT-1231.
   set slew_pass [expr {$round >= $rounds}]
   if {$slew_pass && ($taken != $round || !$timed || $round >= $rounds + $::env(ECO_SLEW_PASSES))} {
     break
@@ -657,8 +659,7 @@ for {set round 0} {1} {incr round} {
   # wire is therefore removed and the whole layout routed again, each net
   # on a guide: the guide of the round before where the net and its cells
   # are unchanged, a new global route's where repair changed its pins or
-  # moved or resized one of its cells. After a slew pass only the changed
-  # nets lose their wires, and route{} takes DRT-1231 as it comes.
+  # moved or resized one of its cells.
   set changed {}
   dict for {name pins} [net_snapshot] {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
@@ -688,7 +689,7 @@ for {set round 0} {1} {incr round} {
   set unguided {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    if {[$net getWire] ne "NULL" && (!$slew_pass || [dict exists $changed [$net getName]])} {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
@@ -698,11 +699,7 @@ for {set round 0} {1} {incr round} {
   if {[llength $unguided]} {
     utl::error FLW 418 "[llength $unguided] nets have no guide: [lrange $unguided 0 9]"
   }
-  if {$slew_pass} {
-    utl::info FLW 425 "round $next, a slew pass: [dict size $changed] nets changed, take new guides and are routed again, $kept keep theirs and their wires"
-  } else {
-    utl::info FLW 414 "round $next: [dict size $changed] nets changed and take new guides, $kept keep theirs, every net routed again"
-  }
+  utl::info FLW 414 "round $next[expr {$slew_pass ? ", a slew pass" : ""}]: [dict size $changed] nets changed and take new guides, $kept keep theirs, every net routed again"
 
   route
   global_connect
