@@ -26,7 +26,7 @@ YOSYS    = $(NO_ASLR) yosys -q -c
 # A clean clone has no build link, so the folder is then made in place.
 BUILD_MADE := $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
 
-.PHONY: all synth scan floorplan macros pins taps pdn global place reports stitch cts grt drt eco recover final views gds
+.PHONY: all synth scan floorplan macros pins taps pdn global place reports stitch cts grt drt eco slew recover final views gds
 all: gds views
 
 # ----------------------------------------------------------------------------
@@ -113,7 +113,8 @@ stitch_settings    = $(openroad_settings) SCAN_ENABLE_PORT SCAN_CORE_CHAINS SCAN
 cts_settings       = $(openroad_settings) SCAN_ENABLE_PORT SCAN_CORE_CHAINS MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT SETUP_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_LEAF_BUFFER CTS_LEAF_SIZE CTS_LEAF_SPAN CTS_BRANCH_SPAN CTS_MACRO_BUFFER CTS_DELAY_STEP SLEW_MARGIN HOLD_CELLS HOLD_MARGIN HOLD_BUFFER_PERCENT
 grt_settings       = $(cts_settings)
 drt_settings       = $(openroad_settings) MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_THREADS
-eco_settings       = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT ROUTE_ITERATIONS HOLD_CELLS HOLD_BUFFER_PERCENT RCX_RULES ECO_ROUNDS ECO_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN ECO_HOLD_CELL ECO_SLEW_BUFFER ECO_SLEW_PASSES ECO_SLEW_SPAN MACRO_HALO ECO_HOLD_SETUP_ROOM ECO_FIXED_CELLS ECO_CLOCK_BUFFERS
+eco_settings       = $(openroad_settings) SCAN_ENABLE_PORT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT ROUTE_ITERATIONS HOLD_CELLS HOLD_BUFFER_PERCENT RCX_RULES ECO_ROUNDS ECO_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_SETUP_MARGIN ECO_SLEW_MARGIN ECO_HOLD_CELL ECO_SLEW_BUFFER ECO_SLEW_SPAN MACRO_HALO ECO_HOLD_SETUP_ROOM ECO_FIXED_CELLS ECO_CLOCK_BUFFERS
+slew_settings      = $(eco_settings)
 recover_settings   = $(openroad_settings) RCX_RULES RECOVER_SPREAD RECOVER_STEPS
 finish_settings    = $(openroad_settings) FILL_CELLS RCX_RULES
 reports_settings   = $(openroad_settings) MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER LAYER_ADJUSTMENT UNIT_PREFIXES
@@ -132,6 +133,7 @@ CTS_OUT       = $(BUILD)/cts/$(DESIGN).odb
 GRT_OUT       = $(BUILD)/grt/$(DESIGN).odb
 DRT_OUT       = $(BUILD)/drt/$(DESIGN).odb
 ECO_OUT       = $(BUILD)/eco/$(DESIGN).odb
+SLEW_OUT      = $(BUILD)/slew/$(DESIGN).odb
 RECOVER_OUT   = $(BUILD)/recover/$(DESIGN).odb
 FINAL_OUT     = $(BUILD)/final/$(DESIGN).odb
 GDS_OUT       = $(BUILD)/final/$(DESIGN).gds
@@ -190,12 +192,18 @@ $(DRT_OUT): $(call hashes,$(GRT_OUT) flow/detail_route.tcl) $(COMMON) $(BUILD)/s
 # routing stage's guides, and times the shift mode too.
 eco: $(ECO_OUT)
 $(ECO_OUT): $(call hashes,$(DRT_OUT) $(BUILD)/grt/$(DESIGN).guide flow/eco.tcl flow/detail_route.tcl constraints/$(DESIGN).shift.sdc) $(COMMON) $(BUILD)/settings/eco.env | $(LIBS) $(TT_LIBS)
-	$(call run,eco,eco,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
+	$(call run,eco,eco,env ECO_MODE=repair $(OPENROAD) $(FLOW_DIR)/eco.tcl)
+
+# One slew pass on the ECO's result, by the same script, where pins are
+# left over the slew limit on the extracted layout.
+slew: $(SLEW_OUT)
+$(SLEW_OUT): $(call hashes,$(ECO_OUT) $(BUILD)/eco/$(DESIGN).guide flow/eco.tcl flow/detail_route.tcl constraints/$(DESIGN).shift.sdc) $(COMMON) $(BUILD)/settings/slew.env | $(LIBS) $(TT_LIBS)
+	$(call run,slew,slew,env ECO_MODE=slew $(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 # Slower flavours on the event pipeline's fastest stages. The stage
 # definitions come from the stage-balance check.
 recover: $(RECOVER_OUT)
-$(RECOVER_OUT): $(call hashes,$(ECO_OUT) flow/recover.tcl checks/event_stages.tcl) $(COMMON) $(BUILD)/settings/recover.env | $(LIBS)
+$(RECOVER_OUT): $(call hashes,$(SLEW_OUT) flow/recover.tcl checks/event_stages.tcl) $(COMMON) $(BUILD)/settings/recover.env | $(LIBS)
 	$(call run,recover,recover,$(OPENROAD) $(FLOW_DIR)/recover.tcl)
 
 final: $(FINAL_OUT)

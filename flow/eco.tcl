@@ -1,12 +1,31 @@
 # ============================================================================
 # eco.tcl : setup, hold and slew ECO on the routed database
 # ============================================================================
+# Two stages run this script. The ECO stage (ECO_MODE = repair) takes the
+# detailed routing stage's database through ECO_ROUNDS repair rounds. The
+# slew stage (ECO_MODE = slew) takes the ECO stage's result through one slew
+# pass where pins are left over the slew limit. Each stage's rounds run in
+# a session of their own: in R16's ECO stage, a slew pass in the session
+# that had routed the repair round stopped on its first timing update with
+# EST-0104 (inconsistent parasitics state), while the same pass in a new
+# session on R15's routed database ran.
 
 set_thread_count $::env(ECO_THREADS)
 
 set design $::env(DESIGN)
 set out    $::env(STAGE_DIR)
-set rounds $::env(ECO_ROUNDS)
+set mode   $::env(ECO_MODE)
+if {$mode eq "repair"} {
+  set rounds $::env(ECO_ROUNDS)
+  set first_db $::env(BUILD)/drt/$design.odb
+  set first_guide $::env(BUILD)/grt/$design.guide
+} elseif {$mode eq "slew"} {
+  set rounds 1
+  set first_db $::env(BUILD)/eco/$design.odb
+  set first_guide $::env(BUILD)/eco/$design.guide
+} else {
+  utl::error FLW 428 "ECO_MODE is $mode, neither repair nor slew"
+}
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -48,7 +67,7 @@ foreach corner {ss tt ff} libs {SS_LIBS TT_LIBS FF_LIBS} {
 # ----------------------------------------------------------------------------
 proc round_db {round} {
   if {$round == 0} {
-    return $::env(BUILD)/drt/$::env(DESIGN).odb
+    return $::first_db
   }
   return $::out/round$round.odb
 }
@@ -576,11 +595,13 @@ proc repair_round {round} {
 # Rounds
 # ----------------------------------------------------------------------------
 set scan_enable [get_ports $::env(SCAN_ENABLE_PORT)]
+set slew_pass [expr {$mode eq "slew"}]
 set macro_boxes [macro_boxes]
 set table {}
 set violations {0}
 set taken 0
-set guide_file $::env(BUILD)/grt/$design.guide
+set guide_file $first_guide
+set guides [list $guide_file]
 
 for {set round 0} {1} {incr round} {
   set shift [extract $round]
@@ -593,14 +614,14 @@ for {set round 0} {1} {incr round} {
   # A repair round is taken when its routing is clean and its worst slack,
   # setup at SS or hold at any corner in either mode, is better than the
   # round taken before it. A slew pass is taken when its routing is clean,
-  # it leaves fewer pins over the slew limit than the round taken before it
-  # and it brings no new miss of setup or hold.
+  # it leaves fewer pins over the slew limit than the database it started
+  # from and it brings no new miss of setup or hold.
   set worst [tcl::mathfunc::min [lindex $row 0] {*}[lrange $row 3 5] {*}[lrange $shift 3 5]]
   set slew [expr {[lindex $row 7] + [lindex $row 8] + [lindex $row 9]}]
   if {$round == 0} {
     set best $worst
     set best_slew $slew
-  } elseif {[lindex $violations $round] == 0 && ($round > $rounds
+  } elseif {[lindex $violations $round] == 0 && ($slew_pass
               ? $slew < $best_slew && $worst >= min($best, 0.0) : $worst > $best)} {
     set taken $round
     set best $worst
@@ -611,18 +632,17 @@ for {set round 0} {1} {incr round} {
   }
 
   set timed [expr {$worst >= 0}]
-  if {$timed && $slew == 0} {
+  if {$round == $rounds || ($timed && $slew == 0)} {
     break
   }
 
-  # After the repair rounds, slew passes follow while the round just taken
-  # meets setup and hold and only slew is left. A pass mends slew alone and
-  # is routed as a round is. On R15's routed database a pass that kept the
-  # wires of unchanged nets left 269 routing markers after two of the
+  # The slew pass mends slew alone, on a database that meets setup and hold,
+  # and is routed as a round is. On R15's routed database a pass that kept
+  # the wires of unchanged nets left 269 routing markers after two of the
   # router's iterations (M1 and M2 spacing, which the iterations did not
   # lower) and stopped on DRT-1231.
-  set slew_pass [expr {$round >= $rounds}]
-  if {$slew_pass && ($taken != $round || !$timed || $round >= $rounds + $::env(ECO_SLEW_PASSES))} {
+  if {$slew_pass && !$timed} {
+    utl::warn FLW 429 "the ECO's result misses setup or hold, so no slew pass"
     break
   }
 
@@ -684,6 +704,7 @@ for {set round 0} {1} {incr round} {
   write_guides $out/round$next.new.guide
   set kept [merge_guides $guide_file $out/round$next.new.guide $changed $out/round$next.guide]
   set guide_file $out/round$next.guide
+  lappend guides $guide_file
   read_guides $guide_file
 
   set unguided {}
@@ -723,8 +744,8 @@ foreach row $table count $violations {
   puts $report [format "%-6d %9.1f %10.1f %6d   %8.1f %8.1f %8.1f %6d   %5d %5d %5d   %8.1f %8.1f %8.1f   %7d" \
     $round $setup $tns $setup_ends $hold_ss $hold_tt $hold_ff $hold_ends $slew_ss $slew_tt $slew_ff $shift_ss $shift_tt $shift_ff $count]
 }
-if {$rounds < [llength $table] - 1} {
-  puts $report "rounds 1 to $rounds repair, later rounds are slew passes"
+if {$slew_pass} {
+  puts $report "round 0 is the ECO stage's result, round 1 the slew pass"
 }
 puts $report "taken: round $taken"
 close $report
@@ -742,3 +763,5 @@ if {$taken == $round} {
 } else {
   file copy -force [round_db $taken] $out/$design.odb
 }
+# The slew stage routes on the taken round's guides.
+file copy -force [lindex $guides $taken] $out/$design.guide

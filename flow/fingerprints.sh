@@ -15,7 +15,7 @@ design=${DESIGN:-wicker_tge}
 tmp=$(mktemp -d)
 trap 'rm -rf "$tmp"' EXIT
 
-stages="scan floorplan macros pins taps pdn place/global place stitch cts grt drt eco recover final"
+stages="scan floorplan macros pins taps pdn place/global place stitch cts grt drt eco slew recover final"
 
 netlist=$build/synth/$design.v
 [ -f "$netlist" ] || { echo "no netlist $netlist"; exit 1; }
@@ -35,7 +35,7 @@ for stage in $stages; do
   [ -f "$odb" ] || { echo "no database $odb"; exit 1; }
   name=${stage/\//_}
   slack=$(grep -E '^worst slack (max|min) ' "$log" 2>/dev/null | tail -n 2 | awk '{printf "%s=%s ", $3, $4}' || true)
-  if [ "$stage" = eco ]; then
+  if [ "$stage" = eco ] || [ "$stage" = slew ]; then
     # the ECO's last extracted round: setup at SS, hold at SS, TT and FF
     slack=$(grep -oE 'round [0-9]+: setup [-0-9.]+ ps, hold [-0-9.]+ [-0-9.]+ [-0-9.]+' "$log" 2>/dev/null | tail -n 1 \
       | awk '{printf "round=%s max=%s min=%s/%s/%s", $2, $4, $7, $8, $9}' | tr -d : || true)

@@ -19,7 +19,7 @@ source $::env(FLOW_DIR)/load.tcl
 # OpenRCX drops the router's patches from the wires that it reads, so the
 # routed database is extracted in a session of its own, as in the ECO.
 if {[info exists ::env(RECOVER_EXTRACT)]} {
-  read_db $::env(BUILD)/eco/$design.odb
+  read_db $::env(BUILD)/slew/$design.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $out/$design.spef

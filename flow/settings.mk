@@ -172,12 +172,10 @@ export ECO_HOLD_SETUP_MARGIN = 50
 export ECO_SLEW_MARGIN       = 20
 export ECO_HOLD_CELL        = HB2xp67_ASAP7_75t_L
 export ECO_SLEW_BUFFER      = BUFx4f_ASAP7_75t_L
-# After the repair rounds, up to two slew passes on the routed database:
-# each buffers the pins over the margin again, and every net is routed
-# again as after a round. A mend buffer that would stand within 5 um of its
-# driver or its pins, where the line to the pins crosses a macro, is left
-# out.
-export ECO_SLEW_PASSES      = 2
+# A mend buffer that would stand within 5 um of its driver or its pins,
+# where the line to the pins crosses a macro, is left out. The slew stage
+# after the ECO buffers the pins over the margin once more, in one pass
+# that routes every net again as a round does.
 export ECO_SLEW_SPAN        = 5.0
 export ECO_HOLD_SETUP_ROOM  = 60
 export ECO_FIXED_CELLS      = */SDF* */DFF* */ASYNC_DFF* */ICG*
