@@ -15,11 +15,15 @@ set_thread_count $::env(ECO_THREADS)
 set design $::env(DESIGN)
 set out    $::env(STAGE_DIR)
 set mode   $::env(ECO_MODE)
+# New cells and nets are named after the stage and the round that added
+# them: eco1_hold3, pass1_slew0.
 if {$mode eq "repair"} {
+  set prefix eco
   set rounds $::env(ECO_ROUNDS)
   set first_db $::env(BUILD)/drt/$design.odb
   set first_guide $::env(BUILD)/grt/$design.guide
 } elseif {$mode eq "slew"} {
+  set prefix pass
   set rounds 1
   set first_db $::env(BUILD)/eco/$design.odb
   set first_guide $::env(BUILD)/eco/$design.guide
@@ -278,8 +282,8 @@ proc mend_hold {round} {
         continue
       }
       insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
-        -buffer_name eco${round}_hold$mended -net_name eco${round}_hold_net$mended
-      utl::info FLW 416 "$name: [format %.1f $hold] ps of hold, [format %.1f $setup] ps of setup, delay cell eco${round}_hold$mended"
+        -buffer_name ${::prefix}${round}_hold$mended -net_name ${::prefix}${round}_hold_net$mended
+      utl::info FLW 416 "$name: [format %.1f $hold] ps of hold, [format %.1f $setup] ps of setup, delay cell ${::prefix}${round}_hold$mended"
       incr mended
       incr inserted
     }
@@ -432,7 +436,7 @@ proc mend_slew {round} {
     }
     foreach point [lreverse $points] {
       set buffer [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads \
-        -location $point -buffer_name eco${round}_slew$mended -net_name eco${round}_slew_net$mended]
+        -location $point -buffer_name ${::prefix}${round}_slew$mended -net_name ${::prefix}${round}_slew_net$mended]
       if {$buffer eq "NULL"} {
         utl::error FLW 427 "no buffer inserted on net $name"
       }
