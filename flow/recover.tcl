@@ -31,7 +31,7 @@ if {[catch {exec env RECOVER_EXTRACT=1 openroad -exit -no_splash -threads $::env
 }
 
 set ::clock_tree_built 1
-load_checkpoint eco
+load_checkpoint slew
 read_spef -corner ss $out/$design.spef
 read_spef -corner ff $out/$design.spef
 
