@@ -303,11 +303,17 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        port buffers, and a 20% slew margin in repair at placement and global
        route. The ECO round repairs slew on the extracted layout with the scan
        enable released: under the func mode's case analysis the scan-enable
-       tree is a constant, which repair skipped (R10a).
+       tree is a constant, which repair skipped (R10a). Pins that stay over
+       the limit less 20% on the extracted RC get a buffer halfway to their
+       driver, or where the line to the driver enters and leaves a macro's
+       halo when the midpoint lies on it (R15, R16), in the ECO round and
+       once more in the slew stage after it (R16).
      - Sign-off electrical check: 54 pins over at SS in R8, 44 in R9 (worst
        398 ps in the scan-enable buffer tree), 12 in R10a, 0 at every corner
-       in R10 (worst 302 ps), R11 and R13 (worst 288 ps)
-     - Passes
+       in R10 (worst 302 ps), R11 and R13 (worst 288 ps); 1 pin at SS and TT
+       in R15 (384.7 ps); R16's slew stage 0 pins in the flow's extraction,
+       sign-off not yet run on its mended final layout
+     - Open until R16's sign-off
    * - FP-7
      - Static IR drop 12.7% on VDD and 5.6% on VSS against 3% per rail; 56.6 of
        the 88.9 mV lay in M7 straps 21.6 um apart per rail.

@@ -238,6 +238,16 @@ at FF. The DRC count is the sum of the kit deck's findings on the GDS.
      - 0
      - 9,344
      - r15_release.rst
+   * - R16
+     - 0447484
+     - Release 1.2.1 candidate: R15's stages to detailed routing, ECO with the slew mend by the macros' halos and a slew stage (0 pins over the limit in the flow's extraction); recovery mended at bd85501 and run again; no sign-off verdict yet
+     - +27.1 (flow)
+     - 0
+     - +8.5 (flow)
+     - 0
+     - 0
+     - 
+     - r16_release.rst
 
 The placement picture in ``layout_placed.png`` is made from the R5 database
 by ``make picture`` (flow/picture.py), with cells coloured by unit: heap red,

@@ -1,0 +1,118 @@
+.. ===========================================================================
+.. r16_release.rst : run R16, release 1.2.1 candidate with the slew stage
+.. ===========================================================================
+
+=====================================================
+R16 Release 1.2.1 Candidate, Slew Mend by Macro Edge
+=====================================================
+
+R15 left one pin over Liberty's 320 ps data slew limit, so its sign-off was
+SIGNOFF OPEN. R16 is the same RTL and constraints laid out again from the
+ECO stage on, with the ECO's slew mend placed by the macros and a slew
+stage of its own after the ECO. Its build folder is a copy of R15's with
+synthesis to detailed routing kept by their content hashes (R15 built
+them from an empty folder at commit bd96ce3); ``make gds views`` in a clean
+clone at commit 0447484 ran the ECO and slew stages, and at commit bd85501
+the recovery, finishing, stream and view stages.
+
+Cause of R15's open pin
+=======================
+
+The ECO's slew mend put a buffer halfway between a driver and its pins over
+the margin. Four of R15's seven midpoints lay on the state macro (x 151.2 to
+167.9 um), whose halo has no rows, and legalization moved each buffer to the
+macro's west side. On net21824 the driver, a BUFx2 at (178.7, 52.5) um east
+of the macro, then drove 35 um of wire to its buffer at (144.0, 58.9) um,
+which read 384.7 ps at its input at SS. The three other nets had stronger
+drivers or their driver on the west side, and passed.
+
+Mends
+=====
+
+* A midpoint on a macro's halo now gives a buffer where the line from the
+  driver to the pins enters the halo and one where it leaves it, each left
+  out within 5 um of the driver or of the pins (commit 693595c). In R16's
+  ECO round, net21824 got buffers at (172.9, 54.1) and (146.2, 61.7) um.
+* The mend finds its load pins by their database names, since ``get_pins``
+  read the escaped brackets of a bus register's name as a pattern and
+  ``insert_buffer`` then inserted nothing with only a warning; a pin or a
+  buffer that is not found now stops the stage (693595c).
+* A slew stage after the ECO runs ``eco.tcl`` with ``ECO_MODE = slew``: on
+  the extracted ECO result, the pins over the margin get the same mend, and
+  every net is routed again on the ECO's guides where unchanged (commits
+  3e4826c, 0447484). Its pass is taken only with clean routing, fewer pins
+  over the limit and no new setup or hold miss.
+
+Attempts on the way
+===================
+
+* R16a, a trial of a slew pass on a copy of R15's ECO database at commit
+  693595c, kept the wires of unchanged nets: the router's first two
+  iterations left 321 and 269 markers (M1 and M2 spacing, not lowered by
+  the iterations), and it stopped on DRT-1231 at a scan-enable pin. It was
+  stopped, and a pass routes every net again (9c8dfd9).
+* The first ECO stage at 9c8dfd9 ran the repair round (setup +27.5 ps, hold
+  +29.5 / +20.5 / +7.8 ps, 1 / 0 / 0 pins over the slew limit) and then
+  stopped in the slew pass in the same session, on its first timing update,
+  with EST-0104 (inconsistent parasitics state). The pass became a stage
+  of its own (3e4826c).
+* A second ECO attempt ran beside a trial of the slew stage on R15's
+  database; the two detailed routes, each near 28 GB, exceeded the
+  machine's 48 GiB and the kernel ended the ECO. The third attempt, alone
+  on the machine, is R16.
+
+Stages
+======
+
+.. table:: ECO and slew stages of R16 (flow extraction, ps)
+
+   ===================================  =========  =======================  ===========
+   Stage and round                      Setup SS   Hold SS / TT / FF        Slew pins
+   ===================================  =========  =======================  ===========
+   ECO round 0, the routed database     +4.6       -24.9 / -34.2 / -41.0    18 / 6 / 3
+   ECO round 1, repair and slew mend    +27.5      +29.5 / +20.5 / +7.8     1 / 0 / 0
+   Slew stage, its pass                 +27.1      +30.9 / +22.0 / +8.5     0 / 0 / 0
+   ===================================  =========  =======================  ===========
+
+Hold in the shift mode equals the func mode's at each round. The ECO
+round inserted 10 slew buffers for 7 nets (three nets crossed the state
+macro's halo and got two each), the slew stage 7 buffers for 6 nets (one
+net got two; the clock net ``clknet_1_1_0_u_event.clock_s7``, with 3 pins
+over the 256 ps search margin but under the limit, was left to the tree,
+as in R15). Each routing ended with 0 markers. The ECO stage took 3,845 s
+and the slew stage 4,175 s at 14 threads, most of each in detailed
+routing. The ECO stage's figures equal those of the first attempt at
+9c8dfd9 in both rounds, as the flow repeats at a fixed thread count.
+
+Recovery and sign-off
+=====================
+
+The recovery stage at 0447484 still loaded the ECO stage's database, while
+its extraction session read the slew stage's. It swapped 301 cells on the
+ECO's layout, timed with the slew stage's parasitics, so the final layout
+lacked the slew pass's seven buffers; its figures (event stages +26.9 to
++115.3 ps, spread 88.4 ps) are void. ``make signoff STAGE_RUN=R16
+SIGNOFF_JOBS=14`` on that layout was stopped after 972 s, when the cause
+was found: by then the electrical check was open with one pin,
+``wire27599/A`` at 322.6 ps at SS in both modes (under the limit at TT and
+FF), on net ``u_event._1383_``, which the slew stage had mended and the
+final layout no longer held; the flow's own final report (finish stage)
+read 322.59 ps at the same pin. The lock, placement, size, structure,
+grid, design, crossings, parasitics, slack (42 of 42), corners, equiv,
+lvs, bench, coverage, rtl, power, clocks, constrained, exceptions, sdc,
+drc and macros checks had passed on it; mutants, faults, ir, routing and
+the rest had not reported. No verdict was given and runs/signoff.csv holds
+no R16 row.
+
+The recovery stage now loads the slew stage's database (commit bd85501),
+and recovery, finishing, stream and views were started again in R16's
+clone at that commit. Their sign-off is the next step.
+
+What was not done
+=================
+
+* Sign-off of R16's mended final layout, its own checks, the stage slack
+  table, the layout pictures and ``--release``.
+* R16 did not build synthesis to detailed routing again; they are R15's,
+  made from an empty folder at commit bd96ce3.
+* The Change A ECO stages were not run on R16's database.

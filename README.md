@@ -49,12 +49,22 @@ table in [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Run R15 (runs/r15_release.rst) is the candidate for release 1.2.1: a clean
-clone, build folder empty, `make gds views` from synthesis to the views,
-and `make signoff`, which gave SIGNOFF OPEN (28 checks passed, open:
-electrical). One pin is over the data slew limit at SS and TT, so R15 is
-not signed off, and the candidate is tagged v1.2.1-rc1. It mends three
-faults of release 1.2:
+Run R16 (runs/r16_release.rst) is the candidate for release 1.2.1, in
+progress. R15 (runs/r15_release.rst), built by `make` from an empty folder,
+gave SIGNOFF OPEN for one pin over the data slew limit. R16 keeps R15's
+synthesis to detailed routing (by content hashes, in a copy of R15's build
+folder) and lays the design out again from the ECO stage on, at commit
+0447484: the ECO's slew mend now places its buffers by the macros'
+halos, and a slew stage after the ECO buffers the pins still near the
+limit. In the flow's extraction the slew stage left 0 pins over the limit
+at SS, TT and FF, with setup +27.1 ps at SS and hold +30.9 / +22.0 / +8.5
+ps at SS/TT/FF in both modes. The recovery stage first loaded the ECO's
+database in place of the slew stage's, so that final layout lacked the
+slew pass's buffers and sign-off, stopped before its verdict, found one pin
+at 322.6 ps at SS; the stage is mended (commit bd85501) and R16's last
+stages were started again. R16 has no sign-off verdict yet, so the targets
+table still gives R15's sign-off figures, and neither R15 nor R16 is
+signed off. Both mend three faults of release 1.2:
 
 * A ring access taken in the last stopped cycle before a pending start met
   the first pop on the state macro, so that a descriptor could carry the
@@ -76,11 +86,13 @@ The documents were corrected where they were false or left a case open
 (Interface Specification 4.2 to 5.2 and 7.2 to 7.3, Wicker-TGE
 Specification 7.3, 8.2, 8.3, 9 and 10.4, Integration Notes 7).
 
-Two flow stages were mended on the way, since the new netlist met cases
-that release 1.2's did not: the ECO stage now buffers the pins that stay
-near the slew limit on the extracted RC, which `repair_design` passes on its
-own wire estimate, and the recovery stage allows the slowest event stage to
-move by up to 1 ps through shared nets.
+The flow was mended on the way, since the new netlist met cases that
+release 1.2's did not: the ECO stage buffers the pins that stay near the
+slew limit on the extracted RC, which `repair_design` passes on its own
+wire estimate, and places those buffers off the macros' halos; a slew
+stage after the ECO does the same once more in a session of its own; and
+the recovery stage allows the slowest event stage to move by up to 1 ps
+through shared nets.
 
 Every own check on R15 passes but the ring hold cells: stage balance 92.8
 ps against 95, scan shift through 16 chains, four-state, latency, fanout,
@@ -88,9 +100,10 @@ SLVT share and outline, each also failing on its broken inputs.
 
 Open:
 
-* The data slew of one pin, the input of an ECO slew buffer that
+* The data slew of one pin in R15, the input of an ECO slew buffer that
   legalization placed 14 um from the midpoint of its net (384.7 ps at SS,
-  339.6 ps at TT), in signoff/pending with its cause and the next step.
+  339.6 ps at TT), in signoff/pending with its cause. R16 mends it in the
+  flow's extraction; its sign-off is the next step.
 * The ring hold-cell budget of the plan (1,328 cells on ring_clk
   paths against the own check's 1,100), missed by three attempts and
   listed in signoff/pending with its cause.
@@ -194,7 +207,7 @@ SIGNOFF FAIL with it.
 
 ## Use
 
-    make                  # synthesis to GDS through the ECO and recovery stages, with the views
+    make                  # synthesis to GDS through the ECO, slew and recovery stages, with the views
     make views            # LEF, Liberty (SS, TT, FF, one session each), netlist, SPEF, SDC of each mode
     make signoff          # the layout, stage fingerprints, then signoff run (both modes, SS, TT, FF) and the own checks
     make change-a         # Change A: patched copy, its synthesis and the ECO on the release database, views and GDS
