@@ -106,7 +106,13 @@ no R16 row.
 
 The recovery stage now loads the slew stage's database (commit bd85501),
 and recovery, finishing, stream and views were started again in R16's
-clone at that commit. Their sign-off is the next step.
+clone at that commit. The recovery's database now holds the seven
+``pass1_slew`` buffers; it moved 301 cells to slower flavours and left the
+event stages from +26.9 (s13) to +115.3 ps (s2), a spread of 88.4 ps, in
+its own timing, the same figures as the void run, whose timing read the
+same parasitics. The finish stage's own slew, capacitance and fanout
+report on its extraction lists no violator, where the void layout's listed
+``wire27599/A`` at 322.59 ps. Sign-off of this layout is the next step.
 
 What was not done
 =================
