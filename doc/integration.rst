@@ -15,8 +15,9 @@ delivered as one flat ASAP7 hard macro of 191.16 x 127.44 um (24,361 um2,
 the configuration ring on ``ring_clk`` at 100 MHz. The 544-bit through bus
 passes from the west edge to the east edge in exactly two ``clk`` cycles.
 Signals use M1 to M7, and M8 and M9 carry power only. Figures marked R15
-come from run R15 of the run records, the candidate for release 1.2.1, built from an empty
-build folder by the flow as committed, which passes sign-off. The SRAM and
+come from run R15 of the run records, the candidate for release 1.2.1, built
+from an empty build folder by the flow as committed. R15 is not signed off:
+one pin misses the data slew limit (section 8). The SRAM and
 register-file macros have a typical view only, so every figure that rests on
 their timing is an estimate, with the 10% derate that the constraints put on
 them.
