@@ -292,8 +292,8 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        libraries that sign-off times.
      - Own review-count check: 1,318 (R7), 1,328 (R8), 1,315 with the chain
        along the data path (R8c, tree stage), 1,324 (R9), 1,331 (R10), 1,321
-       (R11 and R13); hold itself is met at SS, TT and FF in R10, R11 and R13
-       (+9.3 ps at FF in R13)
+       (R11 and R13), 1,328 (R15 and R16); hold itself is met at SS, TT and
+       FF in R10, R11, R13 and R16 (+8.5 ps at FF in R16)
      - Open, missed by three attempts
    * - FP-6
      - 57 pins over Liberty's 320 ps at SS, worst 373 ps at a scan input: chain
@@ -311,9 +311,9 @@ numbered FP-1 to FP-12, and each names the run that covers it.
      - Sign-off electrical check: 54 pins over at SS in R8, 44 in R9 (worst
        398 ps in the scan-enable buffer tree), 12 in R10a, 0 at every corner
        in R10 (worst 302 ps), R11 and R13 (worst 288 ps); 1 pin at SS and TT
-       in R15 (384.7 ps); R16's slew stage 0 pins in the flow's extraction,
-       sign-off not yet run on its mended final layout
-     - Open until R16's sign-off
+       in R15 (384.7 ps); 0 pins at every corner in both modes in R16 (worst
+       276.3 ps at SS, a clock-tree leaf buffer's input)
+     - Passes (R16)
    * - FP-7
      - Static IR drop 12.7% on VDD and 5.6% on VSS against 3% per rail; 56.6 of
        the 88.9 mV lay in M7 straps 21.6 um apart per rail.

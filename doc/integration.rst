@@ -14,13 +14,14 @@ delivered as one flat ASAP7 hard macro of 191.16 x 127.44 um (24,361 um2,
 3:2, long side east-west). It runs ``clk`` at 943 ps (SS, 0.63 V, 100 C) and
 the configuration ring on ``ring_clk`` at 100 MHz. The 544-bit through bus
 passes from the west edge to the east edge in exactly two ``clk`` cycles.
-Signals use M1 to M7, and M8 and M9 carry power only. Figures marked R15
-come from run R15 of the run records, the candidate for release 1.2.1, built
-from an empty build folder by the flow as committed. R15 is not signed off:
-one pin misses the data slew limit (section 8). The SRAM and
-register-file macros have a typical view only, so every figure that rests on
-their timing is an estimate, with the 10% derate that the constraints put on
-them.
+Signals use M1 to M7, and M8 and M9 carry power only. Figures marked R16
+come from run R16 of the run records, the layout of release 1.2.1. Its
+stages from synthesis to detailed routing are those of run R15, built from
+an empty build folder and kept by their content hashes; the stages from the
+ECO on ran by the flow as committed. R16 is signed off (SIGNOFF PASS).
+The SRAM and register-file macros have a typical view only, so every
+figure that rests on their timing is an estimate, with the 10% derate that
+the constraints put on them.
 
 2. Pins and budgets
 ===================
@@ -58,23 +59,23 @@ their mean at SS, TT and FF, so the budgets hold for each bit.
 The clocks are listed below with their insertion delay, from the clock
 port to the register clock pins, and the mean arrival at the port
 registers, against which the port budgets are set. The insertion delays
-were measured on run R11 and have not been measured again on R15, whose
-tree was built anew for its netlist. The port-register means are R15's.
+were measured on run R11 and have not been measured again on R16, whose
+tree was built anew for its netlist. The port-register means are R16's.
 The Liberty views carry the delays of their own layout.
 
 .. table:: Clocks
 
    ============  =======  ======  ============  ==================  ==================  =======================
    Clock         Period   Mode    Uncertainty   Insertion at SS     Insertion at FF     Port registers,
-                                  setup/hold    (R11)               (R11)               mean at SS/TT/FF (R15)
+                                  setup/hold    (R11)               (R11)               mean at SS/TT/FF (R16)
    ============  =======  ======  ============  ==================  ==================  =======================
-   ``clk``       943 ps   func    28 / 8 ps     244 to 497 ps       139 to 305 ps       373 / 277 / 222 ps
+   ``clk``       943 ps   func    28 / 8 ps     244 to 497 ps       139 to 305 ps       373 / 277 / 223 ps
    ``clk``       10 ns    shift   28 / 8 ps     as func             as func             as func
-   ``ring_clk``  10 ns    both    300 / 300 ps  147 to 182 ps       87 to 113 ps        148 / 110 / 88 ps
+   ``ring_clk``  10 ns    both    300 / 300 ps  147 to 182 ps       87 to 113 ps        148 / 110 / 89 ps
    ============  =======  ======  ============  ==================  ==================  =======================
 
-The port registers arrive within 26.6 ps of their mean at SS, 20.1 ps at TT
-and 16.4 ps at FF (R15), inside the 47.2 ps that the budgets assume.
+The port registers arrive within 27.2 ps of their mean at SS, 20.4 ps at TT
+and 16.9 ps at FF (R16), inside the 47.2 ps that the budgets assume.
 
 The clocks are asynchronous. Crossings between them are bounded to one
 ``clk`` period with the clock latency ignored, and carry no hold check.
@@ -135,9 +136,9 @@ section 4, gives the packet formats.
 1.6 um wide, nine of each rail in every 50 um. The IR analysis assumed bumps
 of each rail on a 50 um grid, the rails offset by 25 um in both directions,
 each bump a 16 um pad fed along the M9 strap under it (Wicker-TGE
-Specification, section 10.6). At the workload's power (66.0 mW at TT in R15,
+Specification, section 10.6). At the workload's power (66.0 mW at TT in R16,
 the macros' share an estimate) the block's own static drop is 2.51% on
-``VDD`` and 1.67% on ``VSS`` (R15),
+``VDD`` and 1.67% on ``VSS`` (R16),
 within the 3% per rail that the block was given. The top's drop adds to it.
 
 7. Scan
@@ -147,7 +148,7 @@ Full scan runs in 16 chains at 100 MHz with ``scan_en`` high, which also
 opens every clock gate. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``ring_clk``, each from ``scan_in[n]`` to ``scan_out[n]``. The scan flops
 have only an inverted output, and each chain inverts at every flop. Each
-``clk`` chain holds 655 or 656 flops and chain 15 holds 112 (R15). The
+``clk`` chain holds 655 or 656 flops and chain 15 holds 112 (R16). The
 stitching stage's chain report (``build/stitch/chains.rpt``) gives the length
 of each chain, and the tree stage's report (``build/cts/chains.rpt``) gives
 the same chains in their final order. The eight flops of the four reset
@@ -182,13 +183,13 @@ The top should keep these margins:
 * The macros' timing is typical-only and derated by 10%, and a signed-off
   view of them may move every macro path.
 * The ring's 300 ps uncertainty applies on both sides of each hop.
-* Inside the block, hold is met by +8.9 ps at FF at the least (R15, a
-  write-data pin of level 6's register file), setup by +25.3 ps at SS (a
-  heap level-6 register), and the worst data slew is 384.7 ps against 320,
-  at one pin that is open in R15. The views of release 1.0 (R9)
-  were not signed off: 33 paths missed hold by up to 14.5 ps at FF and 44
+* Inside the block, hold is met by +8.5 ps at FF at the least (R16, a
+  write-data pin of level 6's register file), setup by +26.9 ps at SS (a
+  write-data pin of the state macro), and the worst data slew is 276.3 ps
+  against 320 (R16, a clock-tree leaf buffer's input). The views of release
+  1.0 (R9) were not signed off: 33 paths missed hold by up to 14.5 ps at FF and 44
   pins exceeded 320 ps of slew. Release 1.1 (R10) passed sign-off but its
-  layout could not be built again from its checkout. No signed-off view
-  has the access hold yet. The views of R15, the candidate for release
-  1.2.1, miss the slew limit at that one pin, and release 1.2 (R13) lets a
-  ring access meet the resuming engine.
+  layout could not be built again from its checkout. The views of R15
+  missed the slew limit at one pin, and release 1.2 (R13) lets a ring
+  access meet the resuming engine; release 1.2.1 (R16) is the first
+  signed-off layout with the access hold and the ring reset bound.

@@ -105,20 +105,93 @@ the rest had not reported. No verdict was given and runs/signoff.csv holds
 no R16 row.
 
 The recovery stage now loads the slew stage's database (commit bd85501),
-and recovery, finishing, stream and views were started again in R16's
-clone at that commit. The recovery's database now holds the seven
-``pass1_slew`` buffers; it moved 301 cells to slower flavours and left the
-event stages from +26.9 (s13) to +115.3 ps (s2), a spread of 88.4 ps, in
-its own timing, the same figures as the void run, whose timing read the
-same parasitics. The finish stage's own slew, capacitance and fanout
-report on its extraction lists no violator, where the void layout's listed
-``wire27599/A`` at 322.59 ps. Sign-off of this layout is the next step.
+and recovery, finishing, stream and views were run again in R16's clone at
+that commit. The recovery's database holds the seven ``pass1_slew``
+buffers; it moved 301 cells to slower flavours and left the event stages
+from +26.9 (s13) to +115.3 ps (s2), a spread of 88.4 ps, in its own
+timing, the same figures as the void run, whose timing read the same
+parasitics. The finish stage's own slew, capacitance and fanout report on
+its extraction lists no violator, where the void layout's listed
+``wire27599/A`` at 322.59 ps.
+
+Sign-off
+========
+
+``make signoff STAGE_RUN=R16`` ran in a clean clone of commit b9abbc2
+with R16's build folder; it rebuilt no stage. With ``SIGNOFF_JOBS=14`` the
+sign-off command was ended by the kernel for memory after 1,276 s (the
+kernel's log lists C++ compilers of about 4 GB each, started by the
+command) and gave no verdict. By then every check but faults and record
+had reported and passed but electrical, with 19 of 20 items passed: its
+one failed item was the pending row ``wicker_tge:electrical``, under which
+nothing failed any more. The row was removed
+(commit c52f721), and ``make signoff STAGE_RUN=R16 SIGNOFF_JOBS=8`` at that
+commit gave::
+
+   SIGNOFF PASS wicker_tge: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, record
+
+.. table:: Worst slack by mode and corner, R15 and R16 (sign-off)
+
+   ======  ======  =========  =========  =========  =========
+   Mode    Corner  Setup R15  Setup R16  Hold R15   Hold R16
+   ======  ======  =========  =========  =========  =========
+   func    SS      +25.3 ps   +26.9 ps   +27.1 ps   +30.9 ps
+   func    TT      +173.4 ps  +172.1 ps  +21.2 ps   +22.0 ps
+   func    FF      +224.1 ps  +224.3 ps  +8.9 ps    +8.5 ps
+   shift   SS      +27.1 ps   +29.8 ps   +27.1 ps   +30.9 ps
+   shift   TT      +294.0 ps  +296.9 ps  +21.2 ps   +22.0 ps
+   shift   FF      +422.9 ps  +425.0 ps  +8.9 ps    +8.5 ps
+   ======  ======  =========  =========  =========  =========
+
+The worst setup path at SS ends at a write-data pin of the state macro
+(from the crossing's command register), the worst hold path at FF at a
+write-data pin of level 6's register file. Data slew: 0 pins over at every
+corner in both modes, worst 276.3 ps at SS at the input of
+``clkbuf_leaf_22_u_event.clock_s7``. The recovery checks of ``ring_rst_n``
+at ``u_ring_reset_in_core`` read +875.1, +893.0 and +902.9 ps at SS, TT and
+FF against 943 ps, and at ``u_ring_reset`` +9,933.2 ps against 10 ns.
+
+Port skew 27.2 / 20.4 / 16.9 ps at SS/TT/FF, clock-pin slew 27.0 ps worst
+(TT), IR drop 2.51% VDD and 1.67% VSS at 66.0 mW, DRC 0 markers judged (52
+of 260 windows), routing 0 markers, LVS passes, faults 14 of 14, mutants
+26 of 30 and 19 of 20, coverage 100%, bench 12 of 12 runs (530.2 M/s).
+Placed cells 66,390 (66,056 without ties, 5,166 of them hold cells),
+51,001 logic cells, cell area 9,345.1 um2.
+
+Own checks, from build/checks/layout.rpt and the summary of make signoff:
+
+* Stage balance passes: 88.4 ps, from s13 +26.9 to s2 +115.3 ps, against
+  95 ps.
+* Ring hold cells: 1,328 against 1,100, the open row of three attempts.
+* Scan shift through all 16 chains, the four-state simulation, register
+  fanout (18 at most), SLVT share (15.6%, 10,323 of 66,056 cells), the
+  outline, the through bus (2 stages) and pop to reinsertion (12 cycles)
+  pass.
+* Each own check failed on its broken inputs (layout 14, scan shift 5,
+  four-state 2, 21 cases in all).
+
+make signoff's summary::
+
+   signoff              pass    2468 s  SIGNOFF PASS wicker_tge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   layout               FAIL     135 s  5 passed, 1 failed
+   scan_shift           pass     192 s  scan_shift: PASS wicker_tge.v
+   four_state           pass      41 s  four_state: PASS wicker_tge.v
+   stage_table          pass      77 s  PASS stage_table: build/checks/stage_slack.rst for run R16
+   layout_negative      pass     240 s  14 passed, 0 failed
+   scan_shift_negative  pass      31 s  5 passed, 0 failed
+   four_state_negative  pass      45 s  2 passed, 0 failed
+
+The failed layout row is the ring hold-cell count, so make signoff exits
+with an error, as the open row says it must. The sign-off command wrote
+R16's figures to runs/signoff.csv; the stage slack table
+(doc/stage_slack.rst) and the pictures are made from R16's layout.
 
 What was not done
 =================
 
-* Sign-off of R16's mended final layout, its own checks, the stage slack
-  table, the layout pictures and ``--release``.
+* The sign-off command with ``--release`` on R16 (next step).
 * R16 did not build synthesis to detailed routing again; they are R15's,
-  made from an empty folder at commit bd96ce3.
+  made from an empty folder at commit bd96ce3, with inputs of equal
+  content at R16's commits. R16 was not built twice.
 * The Change A ECO stages were not run on R16's database.

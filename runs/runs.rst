@@ -240,13 +240,13 @@ at FF. The DRC count is the sum of the kit deck's findings on the GDS.
      - r15_release.rst
    * - R16
      - 0447484
-     - Release 1.2.1 candidate: R15's stages to detailed routing, ECO with the slew mend by the macros' halos and a slew stage (0 pins over the limit in the flow's extraction); recovery mended at bd85501 and run again; no sign-off verdict yet
-     - +27.1 (flow)
+     - Release 1.2.1 candidate: R15's stages to detailed routing kept by content hash, ECO with the slew mend by the macros' halos and a slew stage at 0447484, recovery to views at bd85501; sign-off at c52f721, SIGNOFF PASS (29 checks), worst data slew 276.3 ps
+     - +26.9
      - 0
-     - +8.5 (flow)
+     - +8.5
      - 0
      - 0
-     - 
+     - 9,345
      - r16_release.rst
 
 The placement picture in ``layout_placed.png`` is made from the R5 database
@@ -256,5 +256,5 @@ crossing brown, control pink, unnamed logic grey and macros dark grey.
 
 The pictures ``layout_final.png`` (every cell coloured by unit, or by the
 kind of cell that the layout flow adds, with a legend) and
-``layout_routed.png`` (the GDS with its metal layers) are made from the R15
+``layout_routed.png`` (the GDS with its metal layers) are made from the R16
 layout by ``make picture``.

@@ -9,7 +9,7 @@ passes through it west to east in exactly two flop stages. It is one flat
 ASAP7 hard macro, `wicker_tge`, closed at 943 ps (SS, 0.63 V, 100 C), with
 seven SRAM macros and a configuration ring on its own clock.
 
-![Final layout of run R15, cells coloured by unit](runs/layout_final.png)
+![Final layout of run R16, cells coloured by unit](runs/layout_final.png)
 
 The routed layout from its GDS is in [runs/layout_routed.png](runs/layout_routed.png).
 
@@ -21,50 +21,46 @@ table in [runs/runs.rst](runs/runs.rst).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained | 530.0 M descriptors/s | 530.2 (bench run `workload`) | R15 |
-| Through-bus latency | exactly 2 cycles | 2 for all 544 bits, traced in the final netlist | R15 |
-| Pop to reinsertion | at most 15 cycles | 12, register depth in the final netlist | R15 |
-| Setup, func, SS/TT/FF | no violation at 943 ps | +25.3 / +173.4 / +224.1 ps WNS | R15 |
-| Hold, SS/TT/FF | no violation | +27.1 / +21.2 / +8.9 ps WNS, both modes | R15 |
-| ring_rst_n to the clk side | one clk period (Wicker-TGE Specification, 8.3) | +874.6 / +892.7 / +902.7 ps of recovery slack at SS/TT/FF against 943 ps, both modes | R15 |
-| Shift mode, 100 MHz | no violation | setup +27.1 / +294.0 / +422.9 ps at SS/TT/FF, hold as in func | R15 |
-| Port skew | within 5% of the period (47.2 ps) | 26.6 / 20.1 / 16.4 ps at SS/TT/FF, no port register over | R15 |
-| Clock-pin slew | 60 ps | 26.5 ps worst (TT), met at every corner | R15 |
-| Data slew | Liberty's 320 ps | **1 pin over at SS (384.7 ps) and TT (339.6 ps), in both modes, the input of an ECO slew buffer; 318.8 ps at FF (open)** | R15 |
-| Cells | about 50,000 placed | 66,380 placed cells by sign-off (66,046 without ties, 5,166 of them hold cells), 7 macros, and 51,001 logic cells | R15 |
-| SLVT share | at most 32% | 15.6% (10,326 of 66,046 cells) | R15 |
-| Register fanout | at most 24 loads | 18 at most, 0 registers over | R15 |
-| Event-pipeline stage balance | within 95 ps | 92.8 ps (s13 +30.1 ps to s2 +122.9 ps) | R15 |
-| Outline | 3:2, long side east-west, 54% | core 184.68 x 123.12 um, die 191.16 x 127.44 um (24,361 um2), both 3:2 | R15 |
-| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | R15 |
-| Static IR drop | 3% per rail | VDD 2.51% (17.6 mV), VSS 1.67% (11.7 mV), at 66.0 mW | R15 |
-| Routing, DRC, LVS | no rule broken | 0 routing markers, 0 DRC markers judged (52 of 260 windows), LVS passes | R15 |
-| RTL against netlist | every register | every register and macro input proved | R15 |
-| Coverage | 90% of lines and branches | 100% | R15, CI |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | R15, CI |
-| Planted faults | each caught | 14 of 14 caught by their bench runs | R15 |
-| Ring hold cells (plan, DR-9) | about 1,000 | **1,328 on ring_clk paths, own check limit 1,100 (missed by three attempts)** | R15 |
-| Build from an empty folder | `make` rebuilds every result | R15 built every stage from an empty folder. R13 and R11, two builds of one commit from empty folders, wrote equal databases through the ECO stage | R15, R13 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN (28 checks pass, open: electrical, the one slew pin); not signed off. `--release` was not run** | R15 |
+| Throughput, sustained | 530.0 M descriptors/s | 530.2 (bench run `workload`) | R16 |
+| Through-bus latency | exactly 2 cycles | 2 for all 544 bits, traced in the final netlist | R16 |
+| Pop to reinsertion | at most 15 cycles | 12, register depth in the final netlist | R16 |
+| Setup, func, SS/TT/FF | no violation at 943 ps | +26.9 / +172.1 / +224.3 ps WNS | R16 |
+| Hold, SS/TT/FF | no violation | +30.9 / +22.0 / +8.5 ps WNS, both modes | R16 |
+| ring_rst_n to the clk side | one clk period (Wicker-TGE Specification, 8.3) | +875.1 / +893.0 / +902.9 ps of recovery slack at SS/TT/FF against 943 ps, both modes | R16 |
+| Shift mode, 100 MHz | no violation | setup +29.8 / +296.9 / +425.0 ps at SS/TT/FF, hold as in func | R16 |
+| Port skew | within 5% of the period (47.2 ps) | 27.2 / 20.4 / 16.9 ps at SS/TT/FF, no port register over | R16 |
+| Clock-pin slew | 60 ps | 27.0 ps worst (TT), met at every corner | R16 |
+| Data slew | Liberty's 320 ps | 0 pins over at SS, TT and FF in both modes; worst 276.3 ps (SS) | R16 |
+| Cells | about 50,000 placed | 66,390 placed cells by sign-off (66,056 without ties, 5,166 of them hold cells), 7 macros, and 51,001 logic cells | R16 |
+| SLVT share | at most 32% | 15.6% (10,323 of 66,056 cells) | R16 |
+| Register fanout | at most 24 loads | 18 at most, 0 registers over | R16 |
+| Event-pipeline stage balance | within 95 ps | 88.4 ps (s13 +26.9 ps to s2 +115.3 ps) | R16 |
+| Outline | 3:2, long side east-west, 54% | core 184.68 x 123.12 um, die 191.16 x 127.44 um (24,361 um2), both 3:2 | R16 |
+| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | R16 |
+| Static IR drop | 3% per rail | VDD 2.51% (17.6 mV), VSS 1.67% (11.7 mV), at 66.0 mW | R16 |
+| Routing, DRC, LVS | no rule broken | 0 routing markers, 0 DRC markers judged (52 of 260 windows), LVS passes | R16 |
+| RTL against netlist | every register | every register and macro input proved | R16 |
+| Coverage | 90% of lines and branches | 100% | R16, CI |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | R16, CI |
+| Planted faults | each caught | 14 of 14 caught by their bench runs | R16 |
+| Ring hold cells (plan, DR-9) | about 1,000 | **1,328 on ring_clk paths, own check limit 1,100 (missed by three attempts)** | R16 |
+| Build from an empty folder | `make` rebuilds every result | R15 built every stage from an empty folder; R16 keeps R15's stages to detailed routing by their content hashes and ran the rest. R13 and R11, two builds of one commit from empty folders, wrote equal databases through the ECO stage | R16, R15, R13 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) from `make signoff`; `--release` below | R16 |
 
 ## Status
 
-Run R16 (runs/r16_release.rst) is the candidate for release 1.2.1, in
-progress. R15 (runs/r15_release.rst), built by `make` from an empty folder,
-gave SIGNOFF OPEN for one pin over the data slew limit. R16 keeps R15's
-synthesis to detailed routing (by content hashes, in a copy of R15's build
-folder) and lays the design out again from the ECO stage on, at commit
-0447484: the ECO's slew mend now places its buffers by the macros'
-halos, and a slew stage after the ECO buffers the pins still near the
-limit. In the flow's extraction the slew stage left 0 pins over the limit
-at SS, TT and FF, with setup +27.1 ps at SS and hold +30.9 / +22.0 / +8.5
-ps at SS/TT/FF in both modes. The recovery stage first loaded the ECO's
-database in place of the slew stage's, so that final layout lacked the
-slew pass's buffers and sign-off, stopped before its verdict, found one pin
-at 322.6 ps at SS; the stage is mended (commit bd85501) and R16's last
-stages were started again. R16 has no sign-off verdict yet, so the targets
-table still gives R15's sign-off figures, and neither R15 nor R16 is
-signed off. Both mend three faults of release 1.2:
+Run R16 (runs/r16_release.rst) is the layout for release 1.2.1, signed off
+with SIGNOFF PASS by `make signoff` in a clean clone at commit c52f721; the
+sign-off command with `--release` is the next step. Its stages from
+synthesis to detailed routing are those of run R15, built by `make` from an
+empty folder at commit bd96ce3 and kept by their content hashes in a copy
+of R15's build folder; the ECO and slew stages ran at commit 0447484 and
+the recovery, finishing, stream and view stages at commit bd85501, whose
+flow is the one committed now. R15 itself gave SIGNOFF OPEN for one pin
+over the data slew limit; R16's ECO places its slew buffers by the macros'
+halos and a slew stage after the ECO buffers the pins still near the limit,
+so that sign-off finds no pin over it (worst 276.3 ps at SS). R16 and R15
+mend three faults of release 1.2:
 
 * A ring access taken in the last stopped cycle before a pending start met
   the first pop on the state macro, so that a descriptor could carry the
@@ -94,16 +90,12 @@ stage after the ECO does the same once more in a session of its own; and
 the recovery stage allows the slowest event stage to move by up to 1 ps
 through shared nets.
 
-Every own check on R15 passes but the ring hold cells: stage balance 92.8
+Every own check on R16 passes but the ring hold cells: stage balance 88.4
 ps against 95, scan shift through 16 chains, four-state, latency, fanout,
 SLVT share and outline, each also failing on its broken inputs.
 
 Open:
 
-* The data slew of one pin in R15, the input of an ECO slew buffer that
-  legalization placed 14 um from the midpoint of its net (384.7 ps at SS,
-  339.6 ps at TT), in signoff/pending with its cause. R16 mends it in the
-  flow's extraction; its sign-off is the next step.
 * The ring hold-cell budget of the plan (1,328 cells on ring_clk
   paths against the own check's 1,100), missed by three attempts and
   listed in signoff/pending with its cause.
@@ -152,17 +144,17 @@ stay as they are.
 
 ## Releases
 
-Release 1.2.1 has no signed-off layout yet. Its candidate, run R15 (tag
-v1.2.1-rc1), was built by `make` from an empty folder with the access hold
-and the ring reset bound, and its views come from `make views` in R15's
-build (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
-each mode), with the Integration Notes and the stage slack table in doc/.
-The sign-off command gave SIGNOFF OPEN for the one slew pin, and was not
-run with `--release`. Release 1.2 remains the last signed-off layout, but
-its RTL lets an access meet the resuming engine and its constraints bound
-`ring_rst_n` at 10 ns, so it should not be integrated. The scripts of the
-Change A ECO stay in eco/, outside `make all` and outside CI's flow steps,
-and ran at commit 9f09f19 on release 1.2.
+Release 1.2.1 is the layout of run R16, with the access hold and the ring
+reset bound. Its views come from `make views` in R16's build (GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode), with the
+Integration Notes and the stage slack table in doc/. `make signoff` at
+commit c52f721 gave SIGNOFF PASS (29 checks passed); the run with
+`--release` is the next step. Run R15 (tag v1.2.1-rc1, commit e7fe79b), its
+first candidate, built by `make` from an empty folder, gave SIGNOFF OPEN
+for one pin over the data slew limit. Release 1.2 lets an access meet the
+resuming engine and bounds `ring_rst_n` at 10 ns, so it should not be
+integrated. The scripts of the Change A ECO stay in eco/, outside `make
+all` and outside CI's flow steps, and ran at commit 9f09f19 on release 1.2.
 
 Release 1.2 (tag v1.2) is the layout of run R13:
 built by `make` from an empty folder at commit ddf834c and signed off with
@@ -213,7 +205,7 @@ SIGNOFF FAIL with it.
     make change-a         # Change A: patched copy, its synthesis and the ECO on the release database, views and GDS
     make signoff-change-a # the sign-off command on Change A's configuration and the own checks on its layout
     make fingerprints     # every stage's fingerprint in build/fingerprints.txt, to compare two builds
-    make stage-table RUN=R15  # doc/stage_slack.rst from the layout that make signoff timed
+    make stage-table RUN=R16  # doc/stage_slack.rst from the layout that make signoff timed
     make picture          # runs/layout_final.png and runs/layout_routed.png from the final layout
     make ci               # the test command that .ci/run calls (tests/ci.sh)
     tests/units.sh        # unit benches and the chained-ring bench
