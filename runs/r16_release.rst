@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r16_release.rst : run R16, release 1.2.1 candidate with the slew stage
+.. r16_release.rst : run R16, release 1.2.1, with the slew stage
 .. ===========================================================================
 
-=====================================================
-R16 Release 1.2.1 Candidate, Slew Mend by Macro Edge
-=====================================================
+==========================================
+R16 Release 1.2.1, Slew Mend by Macro Edge
+==========================================
 
 R15 left one pin over Liberty's 320 ps data slew limit, so its sign-off was
 SIGNOFF OPEN. R16 is the same RTL and constraints laid out again from the
@@ -187,10 +187,22 @@ with an error, as the open row says it must. The sign-off command wrote
 R16's figures to runs/signoff.csv; the stage slack table
 (doc/stage_slack.rst) and the pictures are made from R16's layout.
 
+Release run
+===========
+
+``signoff run signoff/wicker_tge.toml --release -j 8`` in R16's clone at
+commit 16e8434, which carries R16's runs/signoff.csv, gave::
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS wicker_tge: 30 passed; not applicable: frozen, antenna,
+   rebuilt, levels
+
+``make all`` in the clone at that commit then ran no stage. R16 is
+release 1.2.1.
+
 What was not done
 =================
 
-* The sign-off command with ``--release`` on R16 (next step).
 * R16 did not build synthesis to detailed routing again; they are R15's,
   made from an empty folder at commit bd96ce3, with inputs of equal
   content at R16's commits. R16 was not built twice.

@@ -240,7 +240,7 @@ at FF. The DRC count is the sum of the kit deck's findings on the GDS.
      - r15_release.rst
    * - R16
      - 0447484
-     - Release 1.2.1 candidate: R15's stages to detailed routing kept by content hash, ECO with the slew mend by the macros' halos and a slew stage at 0447484, recovery to views at bd85501; sign-off at c52f721, SIGNOFF PASS (29 checks), worst data slew 276.3 ps
+     - Release 1.2.1: R15's stages to detailed routing kept by content hash, ECO with the slew mend by the macros' halos and a slew stage at 0447484, recovery to views at bd85501; sign-off at c52f721, SIGNOFF PASS (29 checks), worst data slew 276.3 ps; with --release at 16e8434 SIGNOFF PASS (30 checks, record 16 of 16); release 1.2.1
      - +26.9
      - 0
      - +8.5

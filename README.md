@@ -45,13 +45,13 @@ table in [runs/runs.rst](runs/runs.rst).
 | Planted faults | each caught | 14 of 14 caught by their bench runs | R16 |
 | Ring hold cells (plan, DR-9) | about 1,000 | **1,328 on ring_clk paths, own check limit 1,100 (missed by three attempts)** | R16 |
 | Build from an empty folder | `make` rebuilds every result | R15 built every stage from an empty folder; R16 keeps R15's stages to detailed routing by their content hashes and ran the rest. R13 and R11, two builds of one commit from empty folders, wrote equal databases through the ECO stage | R16, R15, R13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed) from `make signoff`; `--release` below | R16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from `make signoff` (29 checks passed) and with `--release` (30 checks passed, the record check 16 of 16) | R16 |
 
 ## Status
 
-Run R16 (runs/r16_release.rst) is the layout for release 1.2.1, signed off
-with SIGNOFF PASS by `make signoff` in a clean clone at commit c52f721; the
-sign-off command with `--release` is the next step. Its stages from
+Run R16 (runs/r16_release.rst) is release 1.2.1, signed off with SIGNOFF
+PASS by `make signoff` in a clean clone at commit c52f721 and by the
+sign-off command with `--release` at commit 16e8434. Its stages from
 synthesis to detailed routing are those of run R15, built by `make` from an
 empty folder at commit bd96ce3 and kept by their content hashes in a copy
 of R15's build folder; the ECO and slew stages ran at commit 0447484 and
@@ -148,8 +148,11 @@ Release 1.2.1 is the layout of run R16, with the access hold and the ring
 reset bound. Its views come from `make views` in R16's build (GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode), with the
 Integration Notes and the stage slack table in doc/. `make signoff` at
-commit c52f721 gave SIGNOFF PASS (29 checks passed); the run with
-`--release` is the next step. Run R15 (tag v1.2.1-rc1, commit e7fe79b), its
+commit c52f721 gave SIGNOFF PASS (29 checks passed). The sign-off command
+with `--release`, run in R16's clone at commit 16e8434 (which carries
+runs/signoff.csv from R16), gave SIGNOFF PASS (30 checks passed, the
+record check 16 of 16), and at that commit `make all` in the clone found
+every stage up to date. Release 1.2.1 replaces release 1.2. Run R15 (tag v1.2.1-rc1, commit e7fe79b), its
 first candidate, built by `make` from an empty folder, gave SIGNOFF OPEN
 for one pin over the data slew limit. Release 1.2 lets an access meet the
 resuming engine and bounds `ring_rst_n` at 10 ns, so it should not be
