@@ -136,8 +136,9 @@ the status column says whether that test or run passes.
      - Sign-off IR-drop check of the first full pass (R7), with the bump map
        of the Wicker-TGE Specification, section 10.6: 12.7% on VDD at the
        level-5 register file and 5.6% on VSS at the level-6 register file,
-       at 60.7 mW
-     - Open: fails, the grid over the register-file islands must be denser
+       at 60.7 mW; with the denser grid of FP-7, 2.52% on VDD and 1.66% on
+       VSS in R8, and 2.51% and 1.67% at 66.0 mW in R16
+     - Passes since R8 (FP-7); failed in R7
    * - DR-11
      - A register-file read of 240 ps, two serial 36-bit compares of about
        290 ps each, 80 ps of muxes, 55 ps of setup and 28 ps of uncertainty
@@ -372,8 +373,9 @@ numbered FP-1 to FP-12, and each names the run that covers it.
        round's setup repair raises only the low stages), 84.0 ps in R12
        (R11's build with the recovery stage after the ECO, which moves the
        fast stages' cells to slower flavours: s4 +58.5 to s11 +142.5),
-       84.0 ps in R13 (release 1.2, from an empty folder with the stage)
-     - Passes (R13)
+       84.0 ps in R13 (release 1.2, from an empty folder with the stage),
+       92.8 ps in R15 and 88.4 ps in R16 (s13 +26.9 to s2 +115.3)
+     - Passes (R13, R15, R16)
    * - FP-12
      - Most cells of the layout picture were unnamed logic, test inputs lay
        outside tests/cases, and the clock-gate model existed four times.
