@@ -200,6 +200,29 @@ commit 16e8434, which carries R16's runs/signoff.csv, gave::
 ``make all`` in the clone at that commit then ran no stage. R16 is
 release 1.2.1.
 
+Known limits
+============
+
+* The mutant check passes at its bar, 26 of 30 (85% needed) and 19 of 20.
+  The survivors that the sign-off command lists for R16 are mutant 4 (an
+  order term of the parking buffer's minimum select stuck at 1), 5 (the
+  reset of level 1's moving flag removed), 20 (level 7's register-file
+  write clock inverted), 22 (the first stage of the crossing's toggle
+  synchronizer inverted) and control mutant 101 (a constant bit of the
+  parking buffer's order update). They are of the kinds that run R2 traced
+  and found not visible at the ports (the eighth parking entry is never
+  occupied, the moving flag loads from a reset flag, the early write is
+  covered by the last-write bypass, both compared toggle samples are
+  inverted). R16 did not trace these mutants again, nor add a test for
+  them.
+* ``access_resume``'s second sweep, ``run`` = 1 during a refused start's
+  drain, cannot bring an access into the drain's last cycle from the ports,
+  so it passes on the RTL before the mend too; the first sweep catches the
+  fault (run R15).
+* Sign-off times ``ring_rst_n`` to the reset pins of its synchronizers, not
+  through their clear arc and on to ``ring_active``, one flop's clear and a
+  wire; the margin to the one-period bound is over 800 ps at every corner.
+
 What was not done
 =================
 

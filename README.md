@@ -101,6 +101,12 @@ Open:
   listed in signoff/pending with its cause.
 * Change A (status bits 11 and 23:16, gap saturation), below.
 
+Known limits, listed with their reasons in runs/r16_release.rst: four of
+30 mutants and one of 20 control mutants survive (the bar is met; R16 did
+not trace them again), `access_resume`'s second sweep also passes on the
+unmended RTL, and sign-off times `ring_rst_n` to its synchronizers' reset
+pins only.
+
 Release 1.1 (run R10) could not be rebuilt from its checkout, since
 synthesis did not repeat from run to run. Synthesis now sorts its design
 after splitnets, flop mapping and ABC (commit 3c464de), and R11 and R13,
