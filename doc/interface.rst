@@ -187,6 +187,15 @@ values are sent least significant word first. Table numbers are 0 (gap and
 off durations), 1 (packet length) and 2 (burst count). Table 3 and generator 3
 are taken as NOP, and they change neither the read-back register nor a flag.
 
+A word arrives at the rising edge of ``ring_clk`` that samples it from
+``ring_in_data``. Every command but NOP and READBACK is performed in ``clk``
+from the ``clk`` edge that ends the ``clk`` cycle in which its packet is
+complete. That edge is the fourth ``clk`` edge after the ``ring_clk`` edge
+that follows the arrival of the packet's last word, so it comes one
+``ring_clk`` cycle and three to four ``clk`` cycles after the last word
+arrives, as the phase of ``ring_clk`` against ``clk`` gives. A READBACK is
+performed in ``ring_clk`` as its words pass (section 4.4).
+
 * SEED_WRITE, SEED_READ, TABLE_WRITE, TABLE_READ, STATE_WRITE and STATE_READ
   are accesses. An access is performed only if the engine is stopped (status
   bit ``stopped``) in the ``clk`` cycle in which its packet is complete. At
@@ -230,9 +239,10 @@ words 0 and 1. A STATE_READ returns the state word in data words 0 to 3.
 
 * A CONTROL_WRITE that stops the engine and a STATE_WRITE may follow each
   other at the 8-cycle distance. The STATE_WRITE is performed only if the
-  engine has reported stopped by the time its last word arrives, otherwise it
-  is dropped with ``access_dropped``. The host must read the status until
-  ``stopped`` is set before it accesses a table, a state word or a seed.
+  engine is stopped in the ``clk`` cycle in which its packet is complete
+  (section 4.3), otherwise it is dropped with ``access_dropped``. The host
+  must read the status until ``stopped`` is set before it accesses a table, a
+  state word or a seed.
 * Two commands are never in flight together. A command completes in ``clk``
   before the next header can arrive.
 * A ring access and the engine never meet on a macro, because an access is
